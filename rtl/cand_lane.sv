@@ -40,8 +40,8 @@ module cand_lane (
     return weighted[11:4];
   endfunction
 
-  logic [6:1]       stage_valid;
-  logic [6:1]       stage_open;
+  logic [5:1]       stage_valid;
+  logic [5:1]       stage_open;
 
   logic [16:0][7:0] top_window;
   logic [16:0][7:0] bottom_window;
@@ -61,16 +61,16 @@ module cand_lane (
   logic [15:0]      negative;
 
   logic [3:0][11:0] quad_sum;
-  logic [13:0]      block_sum;
+  logic [19:0]      sad_base;
 
   // control pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:1], take};
+      stage_valid <= {stage_valid[4:1], take};
     end
-    stage_open <= {stage_open[5:1], open};
+    stage_open <= {stage_open[4:1], open};
   end
 
   // offset select, offsets 0 to 8
@@ -144,20 +144,14 @@ module cand_lane (
     end
   end
 
+  // second tree level and accumulate
+  // the quad sums are added straight into the accumulator to save a cycle, which a
+  // step with a skipped pass needs to report within ten cycles of its last window read
+  assign sad_base = stage_open[5] ? 20'd0 : sad;
+
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      block_sum <= 14'(quad_sum[0]) + 14'(quad_sum[1]) + 14'(quad_sum[2]) + 14'(quad_sum[3]);
-    end
-  end
-
-  // accumulate
-  always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      if (stage_open[6]) begin
-        sad <= 20'(block_sum);
-      end else begin
-        sad <= sad + 20'(block_sum);
-      end
+      sad <= sad_base + 20'(quad_sum[0]) + 20'(quad_sum[1]) + 20'(quad_sum[2]) + 20'(quad_sum[3]);
     end
   end
 

@@ -23,7 +23,7 @@ module row_aligner #(parameter int LANES = 4) (
   localparam int Slots = 10;
   localparam int Columns = 48;
   localparam int Span = 25;
-  localparam int LaneDepth = 6;
+  localparam int LaneDepth = 5;
 
   // candidate tables, raster order, index 0..2 for -1, 0, +1
   function automatic int column_index(input int candidate);
@@ -143,6 +143,9 @@ module row_aligner #(parameter int LANES = 4) (
   logic signed [7:0]  plan_top [Passes];
   logic signed [7:0]  plan_high [Passes];
   logic signed [7:0]  plan_bottom [Passes];
+  logic [Passes-1:0]  plan_runs;
+  logic [Passes-1:0]  plan_later;
+  logic [1:0]         plan_last;
   logic [Passes-1:0][7:0] pass_top;
   logic [Passes-1:0][7:0] pass_bottom;
   logic [Passes-1:0][7:0] pass_fetch_end;
@@ -153,6 +156,7 @@ module row_aligner #(parameter int LANES = 4) (
   logic [3:0]         final_slot;
   logic signed [7:0]  start_bottom;
   logic [7:0]         candidate_inside;
+  logic [1:0]         last_pass;
 
   // line buffer
   logic [Slots-1:0][Columns-1:0][7:0] line;
@@ -272,6 +276,8 @@ module row_aligner #(parameter int LANES = 4) (
 
   logic [LaneDepth-1:0] end_pipe;
   logic [LaneDepth-1:0][1:0] end_pass_pipe;
+  logic               skip_valid;
+  logic [1:0]         skip_pass;
 
   // block geometry
   always_comb begin
@@ -368,6 +374,24 @@ module row_aligner #(parameter int LANES = 4) (
       plan_high[p] = row_start[row_index(last_candidate(p))];
       plan_bottom[p] = plan_high[p] + block_height_signed;
     end
+    plan_runs = '0;
+    for (int p = 0; p < Passes; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (p * LANES + l < 8 && column_inside[column_index(p * LANES + l)] && row_inside[row_index(p * LANES + l)]) begin
+          plan_runs[p] = 1'b1;
+        end
+      end
+    end
+    plan_later = '0;
+    plan_last = 2'd0;
+    for (int p = Passes - 2; p >= 0; p--) begin
+      plan_later[p] = plan_later[p + 1] || plan_runs[p + 1];
+    end
+    for (int p = 1; p < Passes; p++) begin
+      if (plan_runs[p]) begin
+        plan_last = 2'(p);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -384,7 +408,7 @@ module row_aligner #(parameter int LANES = 4) (
         end
         if (p % 2 == 1) begin
           pass_fetch_end[p] <= plan_top[p];
-        end else if (p + 1 < Passes) begin
+        end else if (p + 1 < Passes && plan_later[p]) begin
           pass_fetch_end[p] <= plan_bottom[p + 1];
         end else begin
           pass_fetch_end[p] <= plan_bottom[p];
@@ -395,11 +419,12 @@ module row_aligner #(parameter int LANES = 4) (
       end
       // the first lane cycle waits for rows down to the second pass's high row, which
       // gives the lead of three rows that the turn into the upward pass needs at index 4
-      if (Passes > 1 && plan_high[Passes > 1 ? 1 : 0] > plan_high[0] + 8'sd1) begin
+      if (Passes > 1 && plan_later[0] && plan_high[Passes > 1 ? 1 : 0] > plan_high[0] + 8'sd1) begin
         start_bottom <= plan_high[Passes > 1 ? 1 : 0];
       end else begin
         start_bottom <= plan_high[0] + 8'sd1;
       end
+      last_pass <= plan_last;
     end
   end
 
@@ -409,7 +434,7 @@ module row_aligner #(parameter int LANES = 4) (
         pass_upper_slot[p] <= row_slot(pass_need_top[p]);
         pass_lower_slot[p] <= row_slot(pass_need_bottom[p] - 8'sd1);
       end
-      final_slot <= row_slot(pass_fetch_end[Passes - 1]);
+      final_slot <= row_slot(pass_fetch_end[last_pass]);
     end
   end
 
@@ -452,7 +477,7 @@ module row_aligner #(parameter int LANES = 4) (
     pass_gate = ahead_done || 3'(fetch_pass) <= 3'(ahead_pass) + 3'd1;
     // the step's last row is read just in time, and read again if it is already held,
     // so pass_valid of the last pass follows the last window read by at most 10 cycles.
-    final_row = fetch_pass == 2'(Passes - 1) && fetch_row == fetch_end;
+    final_row = fetch_pass == last_pass && fetch_row == fetch_end;
     final_hold = final_row && lanes_left > 8'(segment_count) + (two_halves ? 8'd4 : 8'd3);
     fetch_go = state == RUN && fetch_active && !fetch_empty && !final_hold && port_left[fetch_row[0]] == 2'd0 && pass_gate && (fetch_refresh || !buffer_full || !victim_live);
   end
@@ -462,7 +487,7 @@ module row_aligner #(parameter int LANES = 4) (
       fetch_active <= 1'b0;
     end else if (state == SETUP_LOAD) begin
       fetch_active <= 1'b1;
-    end else if (state == RUN && fetch_active && fetch_empty && fetch_pass == 2'(Passes - 1)) begin
+    end else if (state == RUN && fetch_active && fetch_empty && fetch_pass == last_pass) begin
       fetch_active <= 1'b0;
     end
   end
@@ -481,13 +506,13 @@ module row_aligner #(parameter int LANES = 4) (
       fetch_end <= pass_fetch_end[0];
       fetch_top <= pass_top[0];
       fetch_bottom <= pass_bottom[0];
-    end else if (state == RUN && fetch_active && fetch_empty && fetch_pass != 2'(Passes - 1)) begin
+    end else if (state == RUN && fetch_active && fetch_empty && fetch_pass != last_pass) begin
       fetch_pass <= fetch_pass + 2'd1;
       fetch_upward <= !fetch_upward;
       fetch_end <= fetch_next_end;
       fetch_top <= fetch_next_top;
       fetch_bottom <= fetch_next_bottom;
-      if (fetch_pass == 2'(Passes - 2) && (fetch_upward ? held_bottom >= fetch_next_end : held_top <= fetch_next_end)) begin
+      if (fetch_pass + 2'd1 == last_pass && (fetch_upward ? held_bottom >= fetch_next_end : held_top <= fetch_next_end)) begin
         fetch_refresh <= 1'b1;
         fetch_row <= fetch_next_end;
         fetch_slot <= final_slot;
@@ -667,7 +692,7 @@ module row_aligner #(parameter int LANES = 4) (
       issue_active <= 1'b0;
     end else if (state == SETUP_LOAD) begin
       issue_active <= 1'b1;
-    end else if (issue_go && issue_pass_end && issue_pass == 2'(Passes - 1)) begin
+    end else if (issue_go && issue_pass_end && issue_pass == last_pass) begin
       issue_active <= 1'b0;
     end
   end
@@ -675,7 +700,7 @@ module row_aligner #(parameter int LANES = 4) (
   always_ff @(posedge clk) begin
     if (state == SETUP_LOAD) begin
       issue_started <= 1'b0;
-      lanes_left <= 8'(Passes * (32'(block_height) << two_halves));
+      lanes_left <= 8'((32'(last_pass) + 1) * (32'(block_height) << two_halves));
       issue_pass <= 2'd0;
       issue_row <= 5'd0;
       issue_half <= 1'b0;
@@ -776,7 +801,7 @@ module row_aligner #(parameter int LANES = 4) (
         ahead_half <= 1'b1;
       end else if (ahead_pass_end) begin
         ahead_half <= 1'b0;
-        if (ahead_pass == 2'(Passes - 1)) begin
+        if (ahead_pass == last_pass) begin
           ahead_done <= 1'b1;
         end else begin
           ahead_pass <= ahead_pass + 2'd1;
@@ -884,11 +909,25 @@ module row_aligner #(parameter int LANES = 4) (
       pass_num <= 2'd0;
       pass_ok <= '0;
       step_done <= 1'b0;
+      skip_valid <= 1'b0;
     end else begin
       lane_cycle <= issue_go;
       end_pipe <= {end_pipe[LaneDepth-2:0], issue_go && issue_pass_end};
-      pass_valid <= end_pipe[LaneDepth-1];
-      step_done <= end_pipe[LaneDepth-1] && end_pass_pipe[LaneDepth-1] == 2'(Passes - 1);
+      pass_valid <= end_pipe[LaneDepth-1] || skip_valid;
+      // passes after the last one with a candidate inside are not run, because their
+      // lane cycles would follow the last window read. they are still reported, one a
+      // cycle behind it, to keep the pass order
+      if (skip_valid) begin
+        pass_num <= skip_pass;
+        pass_ok <= '0;
+        step_done <= skip_pass == 2'(Passes - 1);
+        skip_valid <= skip_pass != 2'(Passes - 1);
+        skip_pass <= skip_pass + 2'd1;
+      end else begin
+        step_done <= end_pipe[LaneDepth-1] && end_pass_pipe[LaneDepth-1] == 2'(Passes - 1);
+        skip_valid <= end_pipe[LaneDepth-1] && end_pass_pipe[LaneDepth-1] == last_pass && last_pass != 2'(Passes - 1);
+        skip_pass <= end_pass_pipe[LaneDepth-1] + 2'd1;
+      end
       if (end_pipe[LaneDepth-1]) begin
         pass_num <= end_pass_pipe[LaneDepth-1];
         for (int l = 0; l < LANES; l++) begin
