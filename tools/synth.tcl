@@ -1,0 +1,54 @@
+lassign $argv out_dir lanes sdc_file units
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out_dir
+
+set_thread_count 4
+
+# libraries
+# Flops come from the LVT library alone. The first file sets the units (ps, fF),
+# so the macros, in ns and pF, are read last.
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+}
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# cells
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come from the swap after
+# the floorplan, so synthesis leaves all of them alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL*}
+
+# registers
+# Sign-off compares registers with the RTL by name, and cannot follow constant or
+# equal registers that synthesis would remove or join.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design
+read_rtl -top invermere_me -parameter LANES=$lanes [lsort [glob $project_dir/rtl/*.sv]]
+read_rtl $lib_dir/../../verilog/fakeram7_64x256.sv \
+         $lib_dir/../../verilog/fakeram7_128x64.sv \
+         $lib_dir/../../verilog/fakeram_256x64.v
+# A second build keeps each unit apart, only to count its cells.
+if {$units eq "units"} {
+  set_keep_hierarchy -all
+}
+link_design invermere_me
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# clock gates
+set gates [get_cells -quiet *u_icg]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+write_netlist $out_dir/invermere_me.v

@@ -1,0 +1,17 @@
+# synthesis: output folder, lane count, constraints
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+  || { tail -n 20 $(1)/synth.log; exit 1; }; grep -h "FLOW-040" $(1)/synth.log
+
+# router: a stage script and its log
+route_stage = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1)
+
+# router checks on a saved stage: legal placement and macros, joined supplies,
+# clocked and timed endpoints, and no constraint dropped or matching nothing
+check_stage = CHECK_STAGE=$(1) laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2).log \
+  --no-guess --allow STA-1140,STA-1212,STA-1556 --run-record $(2).json tools/stage_check.tcl
+
+# simulator: file list, top, seed
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# equivalence: netlist, work folder, lane count
+prove_equal = bash tools/equivalence.sh $(1) $(2) $(3)
