@@ -1,0 +1,127 @@
+LANES ?= 4
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+
+include tools/tools.mk
+
+build := build
+synth_dir := $(build)/synth
+flow_dir ?= $(build)/flow
+views_dir := $(build)/views
+ci_dir ?= $(build)/ci
+
+rtl := $(sort $(wildcard rtl/*.sv))
+constraints := $(sort $(wildcard constraints/*.sdc))
+netlist := $(synth_dir)/invermere_me.v
+
+export FLOW_NETLIST := $(abspath $(netlist))
+export FLOW_SDC := $(abspath constraints/func.sdc)
+export FLOW_OUT := $(abspath $(flow_dir))
+
+.PHONY: all synth floorplan place cts route final views signoff ci clean FORCE
+all: final
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a newer date alone.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(synth_dir)/inputs.sha: FORCE
+	$(call stamp,$(rtl) $(constraints) tools/synth.tcl,LANES=$(LANES))
+
+$(netlist): $(synth_dir)/inputs.sha
+	$(call synthesize,$(synth_dir),$(LANES),constraints/func.sdc)
+
+synth: $(netlist)
+
+# layout stages
+stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \
+          route_global route_detail final
+previous_floorplan := $(synth_dir)/inputs
+previous_pdn := $(flow_dir)/floorplan
+previous_scan_swap := $(flow_dir)/pdn
+previous_place_global := $(flow_dir)/scan_swap
+previous_scan_stitch := $(flow_dir)/place_global
+previous_place_detail := $(flow_dir)/scan_stitch
+previous_cts := $(flow_dir)/place_detail
+previous_repair := $(flow_dir)/cts
+previous_route_global := $(flow_dir)/repair
+previous_route_detail := $(flow_dir)/route_global
+previous_final := $(flow_dir)/route_detail
+helpers := flow/settings.tcl flow/scan_trace.tcl
+
+$(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))
+$(foreach stage,$(filter-out floorplan,$(stages)),$(eval $(flow_dir)/$(stage).odb: | $(previous_$(stage)).odb))
+$(flow_dir)/floorplan.odb: | $(netlist)
+
+$(flow_dir)/%.sha: FORCE
+	$(call stamp,flow/$*.tcl $(helpers) $(constraints) $(filter %.sha,$^))
+
+$(flow_dir)/%.odb: $(flow_dir)/%.sha
+	$(call route_stage,flow/$*.tcl,$(flow_dir)/$*.log)
+
+floorplan: $(flow_dir)/pdn.odb
+place: $(flow_dir)/place_detail.odb
+cts: $(flow_dir)/repair.odb
+route: $(flow_dir)/route_detail.odb
+
+# stream out
+gds := $(flow_dir)/invermere_me.gds
+platform := $(FLOW_HOME)/platforms/asap7
+cell_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds
+layout_lefs := $(platform)/lef/asap7_tech_1x_201209.lef \
+               $(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(platform)/lef/fakeram7_64x256.lef \
+               $(platform)/lef/fakeram7_128x64.lef \
+               $(platform)/lef/fakeram_256x64.lef
+
+# The kit's technology file names its LEF relative to the DEF, so a copy
+# with absolute paths is made for the merge.
+$(flow_dir)/invermere_me.lyt: $(platform)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(layout_lefs),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+# The kit ships the fakeram macros without layout, so their cells stay empty.
+$(gds): $(flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=invermere_me \
+	  -rd in_def=$(flow_dir)/final.def -rd in_files="$(cell_gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(flow_dir)/invermere_me.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(flow_dir)/gds.log 2>&1
+
+final: $(gds)
+
+# hand-off views
+views: $(gds)
+	mkdir -p $(views_dir)
+	cp $(gds) $(flow_dir)/final.v $(flow_dir)/final.spef $(views_dir)/
+	$(call route_stage,flow/views.tcl,$(views_dir)/views.log)
+
+# sign-off
+signoff: final
+	signoff run signoff/invermere_me.toml
+	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
+	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
+
+# continuous integration
+$(flow_dir)/%.v: $(flow_dir)/%.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(flow_dir)/$*_netlist.tcl
+	$(call route_stage,$(flow_dir)/$*_netlist.tcl,$(flow_dir)/$*_netlist.log)
+
+ci:
+	mkdir -p $(ci_dir)
+	signoff run signoff/invermere_me.toml --only lock,design,bench --out $(ci_dir)/bench
+	$(MAKE) $(flow_dir)/place_detail.v
+	$(call check_stage,place_detail,$(ci_dir)/place_detail)
+	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))
+	signoff run signoff/invermere_me.toml --early $(flow_dir)/place_detail.def --out $(ci_dir)/early
+	CHECK_STAGE=place_detail $(call route_stage,flow/check_floorplan.tcl,$(ci_dir)/check_floorplan.log)
+
+clean:
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(ci_dir)
+
+FORCE:
