@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage repair 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+save_stage route_global

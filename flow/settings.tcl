@@ -1,0 +1,181 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set top invermere_me
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# file paths
+set netlist [env_or FLOW_NETLIST $project_dir/build/synth/invermere_me.v]
+set sdc_file [env_or FLOW_SDC $project_dir/constraints/func.sdc]
+set sdc_dir [file dirname $sdc_file]
+set modes {func shift capture mbist}
+set out_dir [env_or FLOW_OUT $project_dir/build/flow]
+set threads [env_or FLOW_THREADS 4]
+file mkdir $out_dir
+
+# process kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavors {LVT SLVT}
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
+set corners {ss ff}
+set site asap7sc7p5t
+
+# cell choices
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# floorplan sizes
+set core_width 292.0
+set core_height 200.0
+set core_margin 2.16
+set macro_halo 2.0
+set macro_gap 1.5
+set band_count 6
+set band_share [expr {1.0 / 3}]
+set northeast_channel 12.0
+set target_gap 10.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_margin 4.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pairs 5
+set mesh_width 1.6
+set mesh_pitch 6.25
+set bump_pitch 50.0
+set bump_origin {25.0 25.0}
+set bump_size 16.0
+
+# scan chains
+set chain_count 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_clocks {clk clk_ring}
+set scan_exclude {}
+set async_inputs {rst_n rst_ring_n trst_n}
+
+# placement density
+set place_density 0.62
+set cell_padding 1
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set macro_clock_lead 50.0
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 6.0
+set max_fanout 24
+set slvt_share_limit 0.32
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.2
+
+proc read_libraries {} {
+  global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files
+  foreach corner $corners {
+    set corner_files($corner) {}
+    foreach vt $vt_flavors {
+      foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_[string toupper $corner]_nldm_2*.lib*]] {
+        read_liberty $file
+        lappend corner_files($corner) $file
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+    foreach corner $corners {
+      lappend corner_files($corner) $lib_dir/$master.lib
+    }
+  }
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# Every mode is timed at both corners, so that repair sees shift hold and
+# capture setup, which the functional constraints switch off.
+proc read_modes {built {modes {}}} {
+  global sdc_dir corners corner_files
+  if {![llength $modes]} {
+    set modes $::modes
+  }
+  set ::clock_tree_built $built
+  foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner)
+    }
+  }
+  if {$built} {
+    propagate_clocks $modes
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc propagate_clocks {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc set_parasitics {} {
+  global platform clock_wire_layer
+  source $platform/setRC.tcl
+  # the kit leaves M8 and M9 without resistance, which stops the grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc open_stage {name {built 0} {modes {}}} {
+  global out_dir threads dont_use_cells
+  set_thread_count $threads
+  read_libraries
+  read_db $out_dir/$name.odb
+  read_modes $built $modes
+  set_parasitics
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name {def 0}} {
+  global out_dir
+  write_db $out_dir/$name.odb
+  if {$def} {
+    write_def $out_dir/$name.def
+  }
+}

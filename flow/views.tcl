@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner [env_or VIEWS_CORNER ss]
+set views_dir [env_or VIEWS_DIR $project_dir/build/views]
+file mkdir $views_dir
+
+# one corner a session, because with several loaded the fast model takes the
+# slow clock-to-output and hides hold at the top.
+set_thread_count $threads
+set tag [string toupper $corner]
+foreach vt $vt_flavors {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+read_db $out_dir/final.odb
+
+# the model leaves out the port drivers, which would count in every arc.
+set ::timing_model 1
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $out_dir/final.spef
+write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
+puts "views: $views_dir/${top}_$corner.lib"
+if {$corner ne "ss"} {
+  exit
+}
+
+# netlist and constraints
+write_verilog $views_dir/$top.v
+write_sdc $views_dir/$top.sdc
+
+# abstract view
+# the top routes its sample buses through the M7 bands, so the abstract opens
+# those bands and closes the rest of M7, the reverse of the layout.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set closed {}
+set left [$die xMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band band_left band_right
+  lappend closed [list $left $band_left]
+  set left $band_right
+}
+lappend closed [list $left [$die xMax]]
+
+set raw $views_dir/$top.raw.lef
+write_abstract_lef -bloat_occupied_layers $raw
+set input [open $raw]
+set output [open $views_dir/$top.lef w]
+set in_obstructions 0
+set skipping 0
+while {[gets $input line] >= 0} {
+  set word [lindex $line 0]
+  if {$word eq "OBS"} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && $word eq "LAYER"} {
+    set skipping [expr {[lindex $line 1] eq "M7"}]
+  } elseif {$in_obstructions && $word eq "END"} {
+    puts $output "    LAYER M7 ;"
+    foreach span $closed {
+      lassign $span x1 x2
+      puts $output [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($x1) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] [expr {double($x2) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set in_obstructions 0
+    set skipping 0
+  }
+  if {!$skipping} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+file delete $raw
+puts "views: $views_dir/$top.lef with [llength $bands] open M7 bands"
