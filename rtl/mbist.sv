@@ -4,6 +4,7 @@ module mbist (
   input  logic                 start_req,
   input  logic                 core_idle,
   output logic                 bist_active,
+  output logic                 quiesce,
   output logic                 bist_done,
   output logic                 bist_pass,
   output logic [11:0]          fail,
@@ -21,7 +22,8 @@ module mbist (
   typedef enum logic [1:0] {
     IDLE,
     RUN,
-    DONE
+    DONE,
+    ARM
   } state_t;
 
   localparam int CHUNK = 32;
@@ -33,6 +35,8 @@ module mbist (
 
   state_t      state;
   state_t      state_next;
+  logic        arm;
+  logic        arm_wait;
   logic        start;
   logic        abandon;
 
@@ -59,7 +63,11 @@ module mbist (
   logic [NARROW_CHUNKS-1:0]      param_miss;
   logic [11:0] macro_miss;
 
-  assign start = (state == IDLE) && start_req && core_idle;
+  // The ports are held not ready for two cycles before the start, and the
+  // core must stay idle through both, so a beat taken in the cycle before
+  // ready fell is seen and the start is withdrawn.
+  assign arm = (state == IDLE) && start_req && core_idle;
+  assign start = (state == ARM) && !arm_wait && start_req && core_idle;
   assign abandon = (state == RUN) && !start_req;
 
   // march c- element decode
@@ -96,8 +104,14 @@ module mbist (
     state_next = state;
     case (state)
       IDLE: begin
+        if (arm)
+          state_next = ARM;
+      end
+      ARM: begin
         if (start)
           state_next = RUN;
+        else if (!start_req || !core_idle)
+          state_next = IDLE;
       end
       RUN: begin
         if (abandon)
@@ -119,9 +133,13 @@ module mbist (
     if (rst) begin
       state <= IDLE;
       bist_active <= 1'b0;
+      quiesce <= 1'b0;
+      arm_wait <= 1'b0;
     end else begin
       state <= state_next;
       bist_active <= state_next == RUN;
+      quiesce <= state_next == ARM;
+      arm_wait <= arm;
     end
   end
 
