@@ -15,3 +15,11 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: netlist, work folder, lane count
 prove_equal = bash tools/equivalence.sh $(1) $(2) $(3)
+
+# simulator for the project's own checks: file list, top, plusargs, log
+check_simulate = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -f $(1) --top $(2) --seed 1 $(3) \
+  > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+
+# the same on a netlist with the kit's cell models, which run without their timing
+check_simulate_netlist = poppy sim -nospecify --threads 4 --build-threads 4 --timescale 1ns/1ps -f $(1) --top $(2) \
+  --seed 1 $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
