@@ -1,4 +1,4 @@
-LANES ?= 4
+LANES ?= 3
 FLOW_THREADS ?= 4
 export FLOW_THREADS
 
@@ -18,7 +18,7 @@ export FLOW_NETLIST := $(abspath $(netlist))
 export FLOW_SDC := $(abspath constraints/func.sdc)
 export FLOW_OUT := $(abspath $(flow_dir))
 
-.PHONY: all synth floorplan place cts route final views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff check-scan check-bist check-reset check-figures ci clean FORCE
 all: final
 
 # content stamps
@@ -102,10 +102,61 @@ views: $(gds)
 	$(call route_stage,flow/views.tcl,$(views_dir)/views.log)
 
 # sign-off
-signoff: final
+signoff: final check-scan check-bist check-reset check-figures
 	signoff run signoff/invermere_me.toml
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
+
+# project checks on the final database
+# check_flow may name another routed run, which is then read as it stands.
+check_flow ?= $(flow_dir)
+checks_dir := $(build)/checks
+check_cells := $(checks_dir)/cells.v
+check_macros := $(sort $(wildcard tb/macros/*.v))
+scan_def ?= $(check_flow)/scan_chains.txt
+bist_fault ?= u_win_l1_b2
+bist_fault_mask ?= 040
+reset_cycles ?= 8
+figures_sources ?= $(check_flow)/power_sources.toml
+
+$(flow_dir)/scan_chains.txt: $(flow_dir)/final.odb
 	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
+
+$(flow_dir)/power_sources.toml: $(flow_dir)/pdn.odb
+	$(call route_stage,flow/power_sources.tcl,$(flow_dir)/power_sources.log)
+
+$(check_cells): tests/netlist/cell_models.sh
+	sh $< $@
+
+check-scan: $(check_cells) $(scan_def) $(check_flow)/final.odb
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
+	  tests/netlist/scan_shift_tb.sv > $(checks_dir)/scan.f
+	$(call check_simulate_netlist,$(checks_dir)/scan.f,scan_shift_tb,+scan_def=$(scan_def),$(checks_dir)/scan.log)
+	grep -h '^chain\|^SCAN' $(checks_dir)/scan.log
+
+check-bist: $(check_cells) $(check_flow)/final.odb
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
+	  tests/netlist/mbist_tb.sv > $(checks_dir)/bist.f
+	$(call check_simulate_netlist,$(checks_dir)/bist.f,mbist_tb,,$(checks_dir)/bist.log)
+	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(check_flow)/final.v \
+	  tests/netlist/mbist_tb.sv > $(checks_dir)/bist_fault.f
+	$(call check_simulate_netlist,$(checks_dir)/bist_fault.f,mbist_tb,+faulty_macro=$(bist_fault) \
+	  +expect_fail=$(bist_fault_mask),$(checks_dir)/bist_fault.log)
+	grep -h '^FIGURE\|^MBIST' $(checks_dir)/bist.log $(checks_dir)/bist_fault.log
+
+check-reset: $(check_cells) $(check_flow)/final.odb
+	printf '%s\n' +incdir+tests/netlist $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
+	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_rtl.log)
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
+	  tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_netlist.f
+	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_netlist.log)
+	grep -h '^RESET' $(checks_dir)/reset_rtl.log $(checks_dir)/reset_netlist.log
+
+check-figures: $(check_flow)/final.odb $(figures_sources)
+	mkdir -p $(checks_dir)
+	FLOW_OUT=$(abspath $(check_flow)) FIGURES_SOURCES=$(abspath $(figures_sources)) FIGURES_REPORTS=$(abspath $(checks_dir)) \
+	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/figures.log) > $(checks_dir)/figures.out 2>&1 \
+	  || { grep -h '^FIGURE\|^  \|rror' $(checks_dir)/figures.out; exit 1; }
+	grep -h '^FIGURE\|^figures' $(checks_dir)/figures.out
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
@@ -122,6 +173,6 @@ ci:
 	CHECK_STAGE=place_detail $(call route_stage,flow/check_floorplan.tcl,$(ci_dir)/check_floorplan.log)
 
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(ci_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(ci_dir) $(checks_dir)
 
 FORCE:

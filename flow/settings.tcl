@@ -73,7 +73,9 @@ set chain_count 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_clocks {clk clk_ring}
-set scan_exclude {}
+# The test-mode synchronizers must hold their value while the chains shift,
+# so both of their stages stay plain and off the chains.
+set scan_exclude {u_sync_test_*}
 set async_inputs {rst_n rst_ring_n trst_n}
 
 # placement density
