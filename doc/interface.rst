@@ -1,9 +1,13 @@
 Invermere-ME interface specification
 ====================================
 
-Every data interface is valid/ready: a beat transfers in a cycle in which
-both are high, and a sender holds valid and data until it does. All
-functional ports but the ring and the TAP are in the ``clk`` domain.
+Every data interface of the block is valid/ready. A beat transfers in a
+cycle in which both are high, and a sender holds valid and data until it
+does. Incoming valid and data are registered at the port with no logic in
+front, outgoing valid, data and ready come straight from registers, and an
+incoming ready (``res_ready``, ``ring_out_ready``) drives the hold enable
+of its port's output registers directly. All functional ports but the ring
+and the TAP are in the ``clk`` domain.
 
 Ports
 -----
@@ -25,7 +29,8 @@ win_data           in     256     clk       32 samples
 job_valid          in     1       clk       job beat valid
 job_ready          out    1       clk       job beat accepted
 job_last           in     1       clk       last beat of a job
-job_data           in     128     clk       header or 16 current samples
+job_data           in     128     clk       header, predictors or 16 current
+                                            samples
 res_valid          out    1       clk       result beat valid
 res_ready          in     1       clk       result beat accepted
 res_last           out    1       clk       second beat of a result
@@ -39,7 +44,8 @@ ring_out_data      out    16      clk_ring  ring word
 tck                in     1                 test clock
 tms                in     1       tck       test mode select
 tdi                in     1       tck       test data in
-tdo                out    1       tck       test data out (falling edge)
+tdo                out    1       tck       test data out, from a falling-edge
+                                            flop, 0 outside the shift states
 trst_n             in     1       tck       TAP reset, active low
 scan_en            in     1                 scan shift enable
 scan_in            in     16                scan chain inputs
@@ -49,25 +55,33 @@ scan_out           out    16                scan chain outputs
 Window fill
 -----------
 
-A window is 512 beats: two lists of 64 rows of four 32-sample segments.
-Beat ``win_addr`` = ``{list, row, segment}`` writes 32 samples, sample
-``k`` in ``win_data[8k+7:8k]`` at column ``32 * segment + k``. Beats may
-come in any order. The beat with ``win_last`` high ends the fill, and the
-window is then loaded.
+A window is 512 beats, two lists of 64 rows of four 32-sample segments.
+The beat at ``win_addr`` = ``{list, row, segment}`` writes 32 samples,
+sample ``k`` in ``win_data[8k+7:8k]`` at column ``32 * segment + k``.
+Beats may come in any order, and a later beat to the same address
+overwrites an earlier one. The beat with ``win_last`` high is written and
+ends the fill. The window is then loaded.
 
-``win_ready`` is high only while the window is free: after reset, after
-BIST, and once the job flagged as the window's last has completed.
+``win_ready`` is high only while the window is free, which is after
+``rst_n``, after BIST, and once the result of the job flagged as the
+window's last has been staged. Because ready is registered, ``win_ready``
+can still be high in the cycle after the ``win_last`` beat. A beat taken in
+that cycle is held, and is written after the window is released, as part
+of the next window. The fill port holds one such beat and accepts a beat
+in every cycle otherwise.
 
 Jobs
 ----
 
-A job is two header beats and then ``w * h / 16`` sample beats, with
-``job_last`` on the final beat. ``job_ready`` rises for a header only when
+A job is a header beat, a predictor beat and then ``w * h / 16`` sample
+beats, with ``job_last`` on the final beat. A header is accepted only when
 a window is loaded, no job flagged as that window's last has been accepted,
-all 64 lambda entries have been written since the last reset or BIST, and a
-job slot is free.
+all 64 lambda entries have been written since the last ``rst_n`` or BIST,
+and a job slot is free. Slots are allocated in turn as headers arrive and
+are freed when the job's result is staged. Sample beats are taken at most
+every other cycle, because each carries two 64-bit current-block words.
 
-Header beat 0:
+Header beat:
 
 ========  =====  ==================================================
 bits      field  meaning
@@ -90,23 +104,23 @@ bits      field  meaning
 127:112   mv1y
 ========  =====  ==================================================
 
-Header beat 1: ``mvp0x``, ``mvp0y``, ``mvp1x``, ``mvp1y`` in bits 15:0,
-31:16, 47:32, 63:48; bits 127:64 are zero.
+Predictor beat: ``mvp0x``, ``mvp0y``, ``mvp1x`` and ``mvp1y`` in bits
+15:0, 31:16, 47:32 and 63:48. Bits 127:64 are zero.
 
 Sample beats carry 16 samples of the current block in raster order, sample
 ``n`` in ``job_data[8n+7:8n]``. For a block 8 wide a beat holds two rows.
-The header fixes the beat count. A ``job_last`` on another beat, or missing
-on the final beat, sets the sticky job error flag; the job is still run as
-its header gives.
+The header fixes the beat count. A ``job_last`` on any other beat, or one
+missing on the final beat, sets the sticky job error flag, and the job is
+still run as its header gives.
 
 Results
 -------
 
-A result is two 64-bit beats, in the order the jobs were accepted, with
-``res_last`` on the second.
+A result is two 64-bit beats with ``res_last`` on the second. Results
+leave in the order the jobs were accepted.
 
-Beat 0: ``mv0x``, ``mv0y``, ``mv1x``, ``mv1y`` in bits 15:0, 31:16, 47:32,
-63:48.
+Beat 0: ``mv0x``, ``mv0y``, ``mv1x`` and ``mv1y`` in bits 15:0, 31:16,
+47:32 and 63:48.
 
 Beat 1:
 
@@ -116,25 +130,29 @@ bits      field        meaning
 23:0      cost         final cost, 0xFFFFFF for a job not refined
 31:24     tag          the job's tag
 34:32     iterations   iterations run, 0 to 4
-35        converged    the job ended because two iterations in a row kept
-                       their centre
+35        converged    the last iteration and the one before it both kept their
+                       centre
 36        outside      an initial vector was outside the window
 39:37                  zero
 47:40     step_cycles  longest step of the job, first lane cycle to last plus
                        one, saturating at 255
-53:48     loop_cycles  longest step loop of the job, last window read of a step
-                       to the next window read, saturating at 63; 0 for a job
-                       with one iteration or none
+53:48     loop_cycles  longest step loop of the job, from the step's last
+                       window read to the next build's first window read,
+                       saturating at 63, and 0 for a job not refined
 55:54                  zero
 63:56     tail_cycles  cycles from the final step's last lane cycle to the
-                       first cycle in which beat 0 is offered, saturating at
-                       255
+                       cycle in which the result is staged, saturating at 255,
+                       and 0 for a job not refined
 ========  ===========  =========================================================
+
+A 32x32 job gives ``step_cycles`` of exactly 192 when every candidate of
+every step is inside the window, and ``loop_cycles`` of at most 16. With
+the port idle, beat 0 is offered 3 cycles after the result is staged.
 
 Configuration ring
 ------------------
 
-The ring carries 16-bit words, two per frame: a header, then data.
+The ring carries 16-bit words, two to a frame, a header and then data.
 
 =======  ======  =============================================================
 bits     field   meaning
@@ -146,46 +164,66 @@ bits     field   meaning
 
 A node forwards a write or read frame whose hop is not zero with hop less
 one, and forwards response and reserved frames unchanged. A write or read
-frame with hop zero is executed, and leaves the node as a response with
-the same address: a write's carries the written data once the write has
-taken effect, a read's the register's value. While a write waits on the
-core (reset, BIST or the parameter macro), ``ring_in_ready`` stays low.
+frame with hop zero is executed and leaves the node as a response (hop 0,
+same address). A write's response carries the written data once the write
+has taken effect, and a read's carries the register's value. A write to
+LAMBDA or CLEAR crosses into the core, and ``ring_in_ready`` stays low
+until the core has done it, which includes any wait on ``rst_n``, BIST or
+the parameter macro.
 
 =============  ======  ====  =============================================
 address        name    type  content
 =============  ======  ====  =============================================
 0x000          ID      RO    0x4D45
 0x001          STATUS  RO    0 lambda loaded, 1 window loaded, 2 BIST
-                             running, 3 BIST done, 4 BIST failed, 5 core in
-                             reset, 6 job error
+                             running, 3 BIST done, 4 BIST failed, 5 engine
+                             in reset (``rst_n`` or BIST), 6 job error
 0x002          CLEAR   WO    bit 6 written as 1 clears the job error flag
 0x100-0x13F    LAMBDA  WO    lambda of QP (addr - 0x100), 16 bits
 =============  ======  ====  =============================================
 
-Other addresses read as zero and ignore writes. STATUS bits are
-synchronized into ``clk_ring`` and may lag the core by three ring cycles.
+Other addresses and reads of write-only registers return zero, and writes
+to them have no effect. STATUS bits are synchronized into ``clk_ring`` and
+lag the core by up to three ring cycles. The lambda-loaded bit is set when
+every LAMBDA entry has been written since the last ``rst_n`` or BIST.
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures 0101.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions and data registers are specified in the Invermere-ME BIST and
+TAP usage note, section Instructions.
 
-======  ============  ======  ======================================================
-code    instruction   length  data register
-======  ============  ======  ======================================================
-0001    IDCODE        32      0x14D45001 (default after reset)
-1000    MBIST_CTRL    1       1 requests BIST; 0 withdraws the request and abandons
-                              a running BIST
-1001    MBIST_STATUS  28      11:0 fail per macro, 12 done, 13 running, 14 passed,
-                              15 zero, 27:16 core cycles from start to done
-1010    TEST_CTRL     1       test mode
-1111    BYPASS        1       bypass (also every other code)
-======  ============  ======  ======================================================
+Resets
+------
 
-MBIST_STATUS fail bits, in order: ``u_win_l0_b0`` to ``u_win_l0_b3``,
-``u_win_l1_b0`` to ``u_win_l1_b3``, ``u_tgt``, ``u_cur_0``, ``u_cur_1``,
-``u_prm``.
+=============  ===============================================================
+reset          effect
+=============  ===============================================================
+rst_n          Engine, ports, window state (free), job slots, staged results,
+               lambda-loaded mask, job error flag and BIST results cleared.
+               Port registers are in reset after the third ``clk`` edge with
+               ``rst_n`` low and units after the fourth. On release the ports
+               reopen one cycle after the units. Macro contents are kept. A
+               ring write waiting on the core is done once after reset ends,
+               and a write already done is never repeated. A running BIST
+               stops, and a request still held in MBIST_CTRL starts a new run
+               once the core is idle.
+rst_ring_n     Ring node cleared, with its frame in progress dropped. A write
+               already in the crossing is completed by the core once but gets
+               no response, so the ring master cannot tell whether it took
+               effect and may repeat it.
+trst_n         TAP to Test-Logic-Reset, IDCODE selected, test mode off, BIST
+               request withdrawn. A running BIST is abandoned and the engine
+               comes up as after ``rst_n``.
+=============  ===============================================================
+
+The minimum length of ``rst_n`` and ``rst_ring_n`` is 8 cycles of the
+domain's own clock, with that clock running. The synchronizer and the
+staging take four edges to put every register in reset, and the other four
+cover the sampling of the asynchronous edge. No port accepts a transfer
+while the logic behind it is in reset, and each port takes a transfer from
+the first cycle in which its ready is high again.
 
 Requests that meet
 ------------------
@@ -193,15 +231,20 @@ Requests that meet
 =================================  =============================================
 case                               outcome
 =================================  =============================================
-fill against jobs                  never together: the window is free or loaded
+fill against jobs                  never together, because the window is free
+                                   or loaded
 job behind a window's last job     not accepted until the next window is loaded
-current-block ping-pong            intake writes one slot while the engine reads
-                                   the other; a slot is freed at job end
+current-block slots                intake writes one slot while the engine
+                                   reads the other, and a slot is freed when
+                                   its result is staged
 parameter macro                    fixed priority: engine, results, intake, ring
 target macro                       builder writes and aligner reads in separate
                                    phases of an iteration
-ring write during core reset       waits, done once after reset ends
+lambda write during a job          order free, because a job reads its lambda
+                                   once, before its first build
+ring write during ``rst_n``        waits, done once after reset ends
 ring write during BIST             waits until BIST ends
-BIST start with traffic            taken only when the core is idle
-TAP reset during BIST              BIST abandoned, engine up as after rst_n
+BIST start with traffic            taken only when the core is idle and stays
+                                   idle through two cycles of closed ports
+TAP reset during BIST              BIST abandoned, engine up as after ``rst_n``
 =================================  =============================================

@@ -5,10 +5,10 @@ Invermere-ME refines the two motion vectors of a bi-predicted block of 8 to
 32 luma samples in each direction. It is one flat hard block,
 ``invermere_me``, in ASAP7 at 1.06 GHz (943 ps), with twelve SRAM macros,
 full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. The
-encoder carries two engines, one per pipeline. This document is the
-reference for the algorithm, the microarchitecture and the physical plan.
-Ports, formats and registers are in the Invermere-ME interface
-specification.
+encoder carries two engines, one per pipeline. Ports, formats and registers
+are specified in the Invermere-ME interface specification. Views, pins and
+test access for the chip are described in the Invermere-ME integration notes
+and the Invermere-ME BIST and TAP usage note.
 
 Algorithm
 ---------
@@ -16,73 +16,74 @@ Algorithm
 Coordinates
 ~~~~~~~~~~~
 
-Both reference windows are 128 samples wide and 64 rows high, 8-bit
+Both reference windows are 128 samples wide and 64 rows high, with 8-bit
 samples. A job places its block at integer window position ``(bx, by)``
 and gives each vector in quarter samples relative to that position. The
-window position of a vector ``mv`` in quarter samples is::
+window position of a vector ``mv`` is::
 
     qx = 4 * bx + mv.x        ix = qx >> 2        fx = qx & 3
     qy = 4 * by + mv.y        iy = qy >> 2        fy = qy & 3
 
 Shifts are arithmetic. The footprint of a ``w`` x ``h`` block at that
-position is the window columns ``ix`` to ``ix + w`` and rows ``iy`` to
+position covers window columns ``ix`` to ``ix + w`` and rows ``iy`` to
 ``iy + h``, whatever the phase. A vector is inside the window when
 ``ix >= 0``, ``ix + w <= 127``, ``iy >= 0`` and ``iy + h <= 63``.
 
 Prediction
 ~~~~~~~~~~
 
-Prediction is bilinear at quarter-sample phase, done horizontally and then
-vertically, with one rounding at the end::
+Prediction is bilinear at quarter-sample phase, horizontal first, with one
+rounding at the end::
 
     a = W[iy + r][ix + c]          b = W[iy + r][ix + c + 1]
     d = W[iy + r + 1][ix + c]      e = W[iy + r + 1][ix + c + 1]
-    h0 = (4 - fx) * a + fx * b                  (10 bits)
+    h0 = (4 - fx) * a + fx * b                    (10 bits)
     h1 = (4 - fx) * d + fx * e
     P[r][c] = ((4 - fy) * h0 + fy * h1 + 8) >> 4  (8 bits)
 
 Target and distortion
 ~~~~~~~~~~~~~~~~~~~~~
 
-With list ``F`` held fixed at vector ``mvF``, the target is
+With list ``F`` held at vector ``mvF``, the target is
 ``T[r][c] = 2 * C[r][c] - P_F[r][c]``, where ``C`` is the current block.
-``T`` lies in -255 to 510 and is stored as a 16-bit two's complement
-value. The distortion of a candidate ``mvS`` of the other list is
+``T`` lies in -255 to 510 and is stored as a 16-bit two's complement value.
+The distortion of a candidate ``mvS`` of the other list is
 ``SAD = sum |T[r][c] - P_S[r][c]|`` over the block, at most 783,360 (20
 bits). Because ``|2C - P0 - P1|`` is symmetric in the lists, the SAD of a
-pair does not depend on which list is fixed.
+pair does not depend on which list is fixed, so the best cost of one
+iteration is the centre cost of the next.
 
 Rate
 ~~~~
 
-The precision index ``k`` (0 to 4) of the pair gives a step of ``s = 1 <<
-k`` quarter samples. Each vector difference component is taken at that
-precision, ``d = (mv - mvp) >> k`` (arithmetic), and costs the length of
-its binarization:
+The precision index ``k`` (0 to 4) of the pair gives a step of
+``s = 1 << k`` quarter samples. Each vector difference component is taken
+at that precision, ``d = (mv - mvp) >> k`` (arithmetic), and costs the
+length of its binarization:
 
 =================  =============================================
 ``|d|``            bins
 =================  =============================================
 0                  1
-1                  3 (greater-than-0, greater-than-1, sign)
-2                  4 (greater-than-0, -1, -2 flags, sign)
-3 and above        4 + ``2 * floor(log2(|d| - 2)) + 1``
+1                  3
+2                  4
+3 and above        ``5 + 2 * floor(log2(|d| - 2))``
 =================  =============================================
 
-The last row is the three flags, the sign and an order-0 Exp-Golomb code
-of ``|d| - 3``. ``bits`` of a pair is the sum over both components of
+The last row is three flags, the sign and an order-0 Exp-Golomb code of
+``|d| - 3``. The ``bits`` of a pair are the sum over both components of
 both vectors, each against its own predictor. With the 16-bit unsigned
 ``lambda`` of the job's QP (4 fractional bits), the cost is::
 
     cost = SAD + ((lambda * bits) >> 4)
 
-Cost fits 22 bits and is carried in 24.
+Cost fits 22 bits and is returned in 24.
 
 Iteration
 ~~~~~~~~~
 
 The initial pair is checked first. If either vector is outside the window,
-the job is not refined: the result returns the job's vectors, a cost of
+the job is not refined and its result returns the job's vectors, a cost of
 ``0xFFFFFF``, zero iterations and the outside flag. Otherwise the initial
 cost is the cost of the pair.
 
@@ -102,8 +103,9 @@ others, the one of least cost wins, the lowest index among equals. It
 replaces the searched vector only if its cost is strictly below the
 current cost, which it then becomes. The job ends after iteration 4, or
 after an iteration that kept its centre when the iteration before it also
-kept its centre. The result carries the final vectors, the final cost, the
-number of iterations run and whether the job ended by convergence.
+kept its centre. The converged flag of the result is set when the last
+iteration kept its centre and so did the one before it, which includes an
+iteration 4 that ends the job this way.
 
 Microarchitecture
 -----------------
@@ -116,36 +118,66 @@ module            function
 ================  ========================================================
 win_fill          fill port, window state, write bus of the eight window
                   macros
-job_intake        job port, two job slots, current samples into the free
+job_intake        job port, two job slots, current samples into the slot's
                   current-block macro, predictors into the parameter macro
 prm_arbiter       the parameter macro's one port, shared by fixed priority
-refine_ctrl       job sequencing, iterations, rate and cost compare, centre
-                  update, termination, result staging, performance counts
-target_builder    fixed prediction, target words, first iteration's initial
-                  SAD
+refine_ctrl       job sequencing, iterations, cost compare, centre update,
+                  termination, result staging, performance counts
+target_builder    fixed prediction, target words, the first iteration's
+                  initial SAD
 row_aligner       window reads for a step, line buffer, lane feed, target
-                  reads
-cand_lane         16 interpolators, 16 absolute differences, adder tree,
-                  SAD accumulator (LANES instances)
-rate_est          binarized lengths and rate cost of every candidate
+                  reads, pass results
+cand_lane         16 interpolators, 16 absolute differences, adder tree and
+                  SAD accumulator (``LANES`` instances)
+rate_est          binarized lengths and rate cost of the eight neighbours
+                  and the centre
 result_out        result port, reads staged results
-cfg_ring          ring node, register file, four-phase crossing into clk
+cfg_ring          ring node, register file, four-phase crossing into
+                  ``clk``, lambda-loaded mask
 mbist             March C- on all twelve macros, per-macro status
 jtag_tap          IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS, TEST_CTRL
-sram_64x256,      macro wrappers: functional and BIST ports, test-mode read
-sram_128x64,      bypass
+sram_64x256,      macro wrappers with functional and BIST ports and the
+sram_128x64,      test-mode read bypass
 sram_256x64
-clock_gate        ICG wrapper, test enable on scan_en
 sync_cell         two-flop synchronizer
 reset_sync        reset synchronizer with test-mode bypass
+reset_stage       staging of a domain's reset into port and unit resets
 ================  ========================================================
 
-``LANES`` is a parameter of ``invermere_me`` (3 or 4). A step evaluates
-candidates in ``ceil(8 / LANES)`` passes. Pass ``p`` gives lane ``l``
-candidate ``p * LANES + l``, and a lane with no candidate reports not
-inside. With four lanes the first pass holds the three upper neighbours
-and the left one, and the second pass the right one and the three lower
-ones.
+The block has no clock gates. Every register holds its value through its
+enable, so the clock tree has no gated branches and the scan chains need no
+lockup latch between branches of one clock.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is a parameter of ``invermere_me``, 3 or 4, and is built as 3.
+Trial synthesis gave these sizes against the 50,000 instances planned:
+
+=====  ==========  ===========================
+lanes  cells       area with macros (um2)
+=====  ==========  ===========================
+4      93,614      27,944
+3      86,018      27,130
+=====  ==========  ===========================
+
+Three lanes are nearer the plan and were chosen. The cost is throughput,
+because a step takes ``ceil(8 / LANES)`` passes.
+
+Passes
+~~~~~~
+
+Pass ``p`` gives lane ``l`` candidate ``p * LANES + l``. With three lanes
+pass 0 takes candidates 0 to 2 and runs from the top block row down, pass 1
+takes candidates 3 to 5 and runs from the bottom block row up, and pass 2
+takes candidates 6 and 7 and runs down again. A lane with no candidate
+reports not inside. A pass that turns direction starts on rows that the
+pass before it left in the line buffer.
+
+Passes after the last pass that holds a candidate inside the window are not
+run. They are reported at once, one a cycle, so the controller still sees
+every pass in order. This keeps lane cycles from following the step's last
+window read, which the step loop could not absorb.
 
 Lane cycles
 ~~~~~~~~~~~
@@ -153,46 +185,101 @@ Lane cycles
 A lane takes one target word a cycle: 16 samples of one block row, or 8
 for a block 8 samples wide, whose target words hold one block row each
 with samples 8 to 15 zero and ignored. A pass over a ``w`` x ``h`` block
-takes ``h * max(1, w / 16)`` lane cycles, 64 for 32x32. Within a step the
-passes follow each other with no idle lane cycle, so a 32x32 step with
-four lanes is exactly 128 lane cycles at every precision index.
+takes ``h * max(1, w / 16)`` lane cycles, 64 for 32x32. The passes of a
+step follow each other with no idle lane cycle, so a 32x32 step takes
+``3 * 64 = 192`` lane cycles at every precision index (128 with four
+lanes). The ``step_cycles`` field of a result counts this span, from the
+first lane cycle to the last, plus one.
 
-The first pass runs from the top block row down, the second from the
-bottom block row up, so it starts on rows the first left in the line
-buffer. The line buffer holds ten window rows of 48 samples, each written
-cropped to start at column ``ix - 4`` of the step's centre. At precision
-index 4 a pass needs six live rows, and the turn between passes needs the
-six rows of the first pass's last block row and the four below it (ten
-rows). With eight rows, three rows of one bank would have to be fetched
-within two lane cycles at the turn, which costs a bubble of two to four
-cycles and breaks the 128-cycle step. Each row is read at most once a
-pass.
+Each lane is a pipeline of offset select, horizontal interpolation,
+vertical interpolation, absolute difference, adder tree and accumulate. The
+last adder stage is merged into the accumulator to save one cycle.
 
-Step loop
-~~~~~~~~~
+Line buffer
+~~~~~~~~~~~
 
-The step loop, from a step's last window read to the job's next window
-read (the next iteration's target build at the moved centre), is at most 16
-core cycles. The budget is split between units:
+The row aligner keeps ten window rows of 48 samples. Row ``r`` is held in
+slot ``r mod 10``, written cropped to start at column ``ix - 4`` of the
+step's centre, and read at most once a pass. At precision index 4 a pass
+needs six live rows, and the turn between passes needs the six rows of the
+first pass's last block row and the four below it. With eight rows, as
+first planned, three rows of one bank would be needed within two lane
+cycles at the turn, which would cost a bubble of two to four cycles.
 
-* ``row_aligner`` and ``cand_lane``: a pass's result (``pass_valid``)
-  comes at most 10 cycles after the step's last window read.
-* ``refine_ctrl``, ``rate_est`` and ``target_builder``: the build's first
-  window read comes at most 5 cycles after the last ``pass_valid``.
-
-Rate costs of all eight candidates are ready before the first pass ends,
-and the next address is selected from precomputed candidates by the compare
-result.
+The last row that a step uses is read in the step's final pass, just before
+that pass's lane cycles, even when an earlier pass left it in the buffer.
+The re-read is deliberate, because it places the step's last window read a
+fixed distance before the last pass result, and the step loop is measured
+from that read.
 
 Target build
 ~~~~~~~~~~~~
 
 The builder reads eight current samples a cycle, so a ``w`` x ``h`` build
-takes ``w * h / 8`` cycles plus its pipeline, 128 for 32x32. It writes one
-target word per 16 samples, addressed ``row * 2 + half`` for blocks 32
-wide and ``row`` otherwise. In a job's first iteration it also
-interpolates list 1 at the initial vector and accumulates the initial SAD
-against the target it builds.
+makes ``w * h / 8`` reads, 128 for 32x32. It writes one target word per 16
+samples, at word ``row * 2 + half`` for blocks 32 wide and ``row``
+otherwise. In a job's first iteration, which always fixes list 0, it also
+interpolates list 1 at the initial vector from list 1's banks, which the
+build does not otherwise use, and accumulates the initial SAD against the
+target it builds. Every step therefore evaluates exactly eight candidates.
+From ``build_start`` to ``build_done`` a build takes 142 cycles for 32x32
+with the initial SAD and 19 for 8x8.
+
+Rate
+~~~~
+
+The rate estimator starts with the build and has the rate cost of all eight
+neighbours and of the centre ready 11 cycles after ``rate_start``, well
+before the first pass result. A neighbour one step away moves the scaled
+difference by exactly one, so the eight lengths come from three per axis.
+
+Step loop
+~~~~~~~~~
+
+The step loop runs from a step's last window read to the job's next window
+read, which is the next iteration's target build at the moved centre. It
+must not exceed 16 core cycles, and the budget is split between units:
+
+* the row aligner and the lanes give the last pass result at most 10
+  cycles after the step's last window read,
+* the controller, rate estimator and builder make the build's first window
+  read exactly 5 cycles after the last pass result.
+
+The controller compares the lanes of a pass in one stage, every lane
+against every other in parallel, then compares with the best so far. The
+next centre's address is precomputed for every neighbour and selected by
+the compare result. The ``loop_cycles`` field of a result is the cycle of
+the build read minus the cycle of the step's last aligner read. The
+testbench's workload run measures at most 14 cycles, leaving a margin of 2.
+
+Iteration and job time
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 32x32 iteration with three lanes adds up as follows:
+
+==============================================  =======
+part                                            cycles
+==============================================  =======
+target build, ``build_start`` to done           140-142
+step start and line-buffer preload              11-13
+lane cycles                                     192
+lane pipeline to the last pass result           5
+last pass result to the next ``build_start``    3
+==============================================  =======
+
+The workload run measures 351 to 354 cycles an iteration, and about 1,418
+cycles (1.34 us) for a 32x32 job of four iterations, so one engine refines
+about 0.75 such jobs a microsecond. The lanes are busy for 192 of each
+iteration's cycles, which is the window in which power is taken.
+
+Results
+~~~~~~~
+
+The controller writes both words of a result into a staging entry of the
+parameter macro and then posts it (``res_post``). With the result port
+idle, beat 0 is offered exactly 3 cycles after the post. The
+``tail_cycles`` field counts from the final step's last lane cycle to the
+cycle of the post.
 
 Memories
 --------
@@ -204,103 +291,94 @@ instances                      macro              content
                                                   with ``row mod 4`` = b
 ``u_tgt``                      fakeram7_64x256    target words
 ``u_cur_{0,1}``                fakeram7_128x64    current block of job slot
+                                                  0 or 1
 ``u_prm``                      fakeram_256x64     lambda, predictors,
                                                   result staging
 =============================  =================  ==========================
 
-Window row ``r`` of list ``L`` is in bank ``r mod 4`` at word
-``(r >> 2) * 4 + segment``, where segment ``g`` holds columns ``32 g`` to
+Window row ``r`` of list ``L`` is held in bank ``r mod 4`` at word
+``(r >> 2) * 4 + segment``. Segment ``g`` holds columns ``32 g`` to
 ``32 g + 31``, column ``32 g + k`` in bits ``8 k + 7`` to ``8 k``.
 
-The current block is stored in raster order, eight samples a word, word
+The current block is stored in raster order, eight samples a word, at word
 ``(r * w + c) / 8``, sample ``(r * w + c) mod 8`` in bits ``8 n + 7`` to
 ``8 n``.
 
 ==========  ============================================================
 u_prm word  content
 ==========  ============================================================
-0x00-0x3F   lambda of QP 0 to 63, bits 15:0
+0x00-0x3F   lambda of QP 0 to 63 in bits 15:0
 0x40        predictors of job slot 0: mvp0.x, mvp0.y, mvp1.x, mvp1.y in
-            bits 15:0, 31:16, 47:32, 63:48
+            bits 15:0, 31:16, 47:32 and 63:48
 0x41        predictors of job slot 1
-0x48-0x4B   result staging entries 0 and 1, two words each (beat 0 at the
-            even word)
+0x48-0x4B   result staging entries 0 and 1, two words each, beat 0 at the
+            even word
 ==========  ============================================================
 
-The parameter macro's port is shared by ``prm_arbiter`` at fixed priority:
-``refine_ctrl``, then ``result_out``, then ``job_intake``, then
-``cfg_ring``. A requester holds its request until granted. Read data is
-valid in the cycle after the grant.
+The parameter macro's port is shared at fixed priority: ``refine_ctrl``,
+then ``result_out``, then ``job_intake``, then ``cfg_ring``. Read data is
+valid in the cycle after the grant. Nothing is granted while the engine is
+held in reset. Every requester but the ring node holds its request until
+granted. The ring node's core half takes the synchronized ``rst_n``
+without staging, so it drops its request one cycle before the arbiter
+enters reset.
 
 The window belongs to the fill or to the jobs, never both. The eight
-window macros share one write bus from the fill register. In any cycle
-the target builder and the row aligner never read the same bank.
-``u_tgt`` is written only by the builder and read only by the aligner, in
-separate phases of an iteration.
+window macros share one write bus from the fill register. In any cycle the
+target builder and the row aligner never read the same bank. ``u_tgt`` is
+written only by the builder and read only by the aligner, in separate
+phases of an iteration.
+
+Every macro wrapper has a BIST port, selected while BIST runs. In test mode
+a wrapper returns its functional write data as read data, so the logic
+behind the macro is controlled from scan flops during capture.
 
 Clocks, resets and modes
 ------------------------
 
-=========  ========  =========================================  ============
-clock      port      period                                     use
-=========  ========  =========================================  ============
-clk        clk       943 ps (func, capture, mbist), 10 ns       engine,
-                     (shift)                                    ports, BIST
-clk_ring   clk_ring  4 ns (func, capture, mbist), 10 ns (shift) ring node
-tck        tck       20 ns                                      TAP
-=========  ========  =========================================  ============
+=========  ========  ==============================  =====================
+clock      port      period                          use
+=========  ========  ==============================  =====================
+clk        clk       943 ps (func, capture,          engine, ports, BIST
+                     mbist), 10 ns (shift)
+clk_ring   clk_ring  4 ns (func, capture, mbist),    ring node
+                     10 ns (shift)
+tck        tck       20 ns                           TAP
+=========  ========  ==============================  =====================
 
 The clocks are mutually asynchronous, except that in shift ``clk`` and
-``clk_ring`` come from the tester in phase.
+``clk_ring`` come from the tester in phase and are timed together.
 
-``rst_n`` and ``rst_ring_n`` are asynchronous active-low inputs, each
-sampled by a ``reset_sync`` of plain flops, so reset is asserted and
-released on a clock edge of its domain. Functional registers take the
-synchronous reset. The registers that hold a port's handshake enter reset
-one cycle before the logic behind them and leave it one cycle after. In
-test mode each domain's reset comes straight from its pin. ``trst_n``
-clears the TAP directly through asynchronous-reset flops and is timed
-against ``tck``.
+``rst_n`` and ``rst_ring_n`` are asynchronous and active low. Each is
+sampled by a ``reset_sync`` of two plain flops, so reset is both asserted
+and released on an edge of the domain's clock. A ``reset_stage`` then
+gives two resets. The unit reset follows the synchronized reset one cycle
+later. The port reset is the synchronized reset, the unit reset and the
+unit reset one cycle later combined, so the registers that hold a port's
+handshake enter reset one cycle before the logic behind them and leave it
+one cycle after. In the core domain the synchronized reset is combined with
+the BIST hold before the staging, so BIST closes and reopens the ports in
+the same way. Functional registers take the synchronous reset, because
+ASAP7's scan flops have no asynchronous reset. In test mode each domain's
+reset comes straight from its pin. ``trst_n`` clears the TAP directly
+through asynchronous-reset flops and is timed against ``tck``. The effect
+of each reset at the ports is specified in the Invermere-ME interface
+specification, section Resets.
 
-=============  ===============================================================
-reset          effect
-=============  ===============================================================
-rst_n          Engine, ports, window state (free), job slots, staged results,
-               lambda-loaded mask and error flags cleared. A ring write that
-               is waiting on the core is completed after reset ends. SRAM
-               contents are kept. Minimum length 8 ``clk`` cycles.
-rst_ring_n     Ring node cleared, a frame in progress is dropped. A write that
-               crossed before the reset is kept, and one in progress is done
-               at most once more. Minimum length 8 ``clk_ring`` cycles.
-trst_n         TAP to Test-Logic-Reset, IDCODE selected, test mode off, BIST
-               request withdrawn (a running BIST is abandoned and the engine
-               comes up as after ``rst_n``).
-=============  ===============================================================
+=======  ===================  ===============================================
+mode     constraints          state
+=======  ===================  ===============================================
+func     func                 test mode 0, ``scan_en`` 0
+shift    shift                test mode 1, ``scan_en`` 1, ``clk`` and
+                              ``clk_ring`` at 100 MHz in phase
+capture  capture              test mode 1, ``scan_en`` 0, clocks at speed
+mbist    mbist                test mode 0, BIST controller in its run state,
+                              ports not ready
+=======  ===================  ===============================================
 
-=======  ==================  =================================================
-mode     constraints         state
-=======  ==================  =================================================
-func     constraints/func    test_mode 0, scan_en 0
-shift    constraints/shift   test_mode 1, scan_en 1, ``clk`` and ``clk_ring``
-                             at 100 MHz
-capture  constraints/capture test_mode 1, scan_en 0, clocks at speed
-mbist    constraints/mbist   test_mode 0, BIST running, ports not ready
-=======  ==================  =================================================
-
-Memory BIST
------------
-
-BIST is started through the TAP and runs March C-, ``{⇕(w0); ⇑(r0,w1);
-⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}``, with solid data backgrounds, on
-all twelve macros at once in three address groups (nine 64-word macros,
-two 128-word, one 256-word). Each macro has a sticky fail bit. The start is
-taken only while the core is idle: the window free with no fill beat since
-it became free, no job beat accepted and not finished, and no result
-staged or on offer. A tester reaches that state with ``rst_n``. From the
-start until BIST ends or is abandoned every unit but ``mbist`` and the
-crossings is held in reset, every ready output is low, and afterwards the
-engine comes up as after ``rst_n``. BIST clears the lambda-loaded mask,
-and ring writes wait until it ends. It destroys every macro's contents.
+Each mode is held by case analysis on ``scan_en`` and on the mode
+registers (the TAP's test-mode register and its two synchronizers, and the
+BIST state).
 
 Crossings
 ---------
@@ -308,10 +386,128 @@ Crossings
 =====================  ============  ========================================
 from, to               scheme        signals
 =====================  ============  ========================================
-clk_ring to clk        four-phase    request, with held address and data
-                       handshake     registers out of reset
-clk to clk_ring        synchronizer  acknowledge, status bits
-tck to clk             synchronizer  BIST request, test mode (static)
-clk to tck             synchronizer  BIST done, with the fail bits and cycle
-                                     count qualified by it
+clk_ring to clk        four-phase    request, with held QP, data and kind
+                       handshake     registers that have no reset
+clk to clk_ring        synchronizer  acknowledge, seven status bits
+tck to clk, clk_ring   synchronizer  BIST request (to clk), test mode (to
+                                     both, static)
+clk to tck             synchronizer  BIST done, with the fail bits, pass bit
+                                     and cycle count qualified by it, and
+                                     BIST running through its own
+                                     synchronizer
 =====================  ============  ========================================
+
+Every crossing path is bounded by a maximum delay of one core period
+(943 ps) and has no hold check. The test-mode synchronizers have no reset
+and stay off the scan chains, so test mode holds while the chains shift.
+
+Memory BIST
+-----------
+
+BIST runs March C-, ``{⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0);
+⇕(r0)}``, with solid data backgrounds, on all twelve macros at once. One
+sweep of 256 addresses serves every macro, and a macro of 64 or 128 words
+is masked by its chip enable at addresses above its size. Read data is
+compared in 32-bit chunks in a registered stage, and each macro has a
+sticky fail bit. From start to done BIST takes ten operations at each of
+256 addresses, three cycles to drain the read pipeline and one to register
+the result, 2,564 core cycles (2.42 us) against the 4,000 allowed, a margin
+of 1,436 cycles.
+
+BIST is started only while the core is idle. Before the start, the BIST
+controller holds the fill and job ports not ready for two cycles and starts
+only if the core stayed idle through both. From the start until BIST ends
+or is abandoned, every unit but ``mbist`` and the crossings is held in
+reset, the fill and job ports are not ready, no result is offered, the
+parameter-macro arbiter grants nothing and ring writes wait. The engine then comes up as after ``rst_n``.
+BIST destroys the contents of every macro and clears the lambda-loaded
+mask. Its use through the TAP is described in the Invermere-ME BIST and
+TAP usage note.
+
+Production test
+---------------
+
+Full scan replaces every functional flop but the first stages of the
+synchronizers, the two test-mode synchronizers and the flops of the
+``tck`` domain. The
+chains are stitched after global placement, ordered by clock domain first
+and then by placement, and cut into 16 chains of equal length. One DLLx1
+lockup latch stands where the order passes from ``clk`` to ``clk_ring``.
+The chains and their use are described in the Invermere-ME integration
+notes, section Scan.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is 292 x 200 um (58,400 um2, ratio 1.46) inside a 2.16 um margin,
+so the die is 296.3 x 204.3 um. At the 53% utilization target the core
+holds 30,950 um2 of cells and macros. The macros take 15,430 um2 (nine at
+33.25 x 46.8 um, two at 16.72 x 21.6 um and one at 16.72 x 42.0 um),
+which leaves 15,520 um2 for standard cells. Synthesis of the three-lane
+design gives 26,577 um2 with macros, or 11,150 um2 of cells, so the outline
+allows 39% growth through scan flops, tap cells, the clock tree, repair and
+hold buffers. Utilization is measured on the routed design.
+
+Macros
+~~~~~~
+
+Every fakeram pin sits on the macro's west edge on M4. List 0's four banks
+form a row along the north edge and list 1's along the south edge. Each
+row is laid out as two facing pairs, bank 0 mirrored facing bank 1 across a
+channel, then bank 2 mirrored facing bank 3, with banks 1 and 2 back to
+back 1.5 um apart. The row is 4 x 33.25 + 2 x 30.8 + 1.5 = 196.2 um long
+from the west edge of the core. The target macro sits 10 um east of the
+rows at mid-height. The two current-block macros are stacked at the north
+edge 12 um east of the rows, and the parameter macro 12 um east of them.
+The row aligner and the lanes sit in the 106 um band between the two rows.
+
+M7 bands and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+Signal routing uses M2 to M7, and M8 and M9 carry power. One third of M7
+is left to the top's sample buses, which cross the block north to south.
+Six vertical bands are blocked on M7 for them, each 16.2 um wide and
+centred in one sixth of the core width (a period of 48.7 um), so the bands
+cover one third of the core and the gaps between them are 32.4 um. The
+channel width is derived from the band period as
+``2 * 48.7 - 2 * 33.25 = 30.8`` um, so each facing pair spans two periods
+and both channels fall on gaps between bands. The second channel of each
+row is shifted 1.5 um east by the gap between banks 1 and 2 and overlaps
+its band edge by 0.7 um.
+
+Power grid
+~~~~~~~~~~
+
+==========  ==============================================================
+layer       supply metal
+==========  ==============================================================
+M1, M2      follow-pin rails, 18 nm
+M5          straps 0.12 um wide at a 5.4 um pitch, over rows and macros,
+            joined to the macros' M4 supply pins
+M6          straps 0.288 um wide at a 5.4 um pitch
+M7          five pairs of 0.544 um straps in each gap between bands, none
+            in the bands
+M8, M9      mesh of 1.6 um straps at a 6.25 um pitch
+==========  ==============================================================
+
+The M7 pairs take about 17% of the tracks in each gap, so the block's
+signals keep about 55% of M7 across the whole core. Because no supply
+metal stands in the bands, the M8 to M6 via stacks sit only in the gaps.
+The M8 and M9 straps are placed a quarter pitch either side of each bump
+row and column, so every bump square holds two straps of its own supply.
+Supply enters from bumps on one 50 um lattice starting at (25, 25) um,
+VDD and VSS alternating in a checkerboard, six columns by four rows, twelve
+bumps of each supply. The IR limit and its share with the top are given in
+the Invermere-ME integration notes, section Power.
+
+Pins
+~~~~
+
+Fill pins take the west edge between the two macro rows, job pins the
+north edge east of the list 0 row, and result pins the east edge. Ring,
+TAP, scan and reset pins take the south edge east of the list 1 row. The
+clock pin is at the west end of that span, nearest the middle band, where
+the clock tree's root is placed.

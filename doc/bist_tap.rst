@@ -1,0 +1,177 @@
+Invermere-ME BIST and TAP usage note
+====================================
+
+The block's TAP follows IEEE 1149.1 and controls the memory BIST and test
+mode. It has a 4-bit instruction register and no boundary register, so
+EXTEST and SAMPLE stay with the chip's own TAP. Every TAP flop is cleared
+asynchronously by ``trst_n`` and none is on a scan chain. Instruction and
+data registers shift least significant bit first. An update register loads
+on the rising ``tck`` edge on which the TAP leaves Update-DR or Update-IR,
+and ``tdo`` changes on the falling edge. Outside Shift-DR and Shift-IR
+``tdo`` is driven low, because the block has no output enable for it.
+
+Instructions
+------------
+
+The instruction register captures 0101. Test-Logic-Reset selects IDCODE.
+
+======  ============  ======  ====================================================
+code    instruction   length  data register
+======  ============  ======  ====================================================
+0001    IDCODE        32      captures 0x14D45001
+1000    MBIST_CTRL    1       captures the request, and an update of 1 requests
+                              BIST, of 0 withdraws the request
+1001    MBIST_STATUS  28      captures the BIST status, an update has no effect
+1010    TEST_CTRL     1       captures test mode, and an update sets it
+other   BYPASS        1       captures 0
+======  ============  ======  ====================================================
+
+MBIST_STATUS
+------------
+
+=========  ============  ====================================================
+bits       field         meaning
+=========  ============  ====================================================
+11:0       fail          a fail bit per macro, in the order below
+12         done          BIST has finished its sweep
+13         running       BIST is running
+14         pass          done with no fail bit set
+15                       zero
+27:16      cycles        core cycles from start to done, saturating at 4095
+=========  ============  ====================================================
+
+Fail bits 0 to 11 belong to ``u_win_l0_b0`` to ``u_win_l0_b3``,
+``u_win_l1_b0`` to ``u_win_l1_b3``, ``u_tgt``, ``u_cur_0``, ``u_cur_1``
+and ``u_prm``.
+
+The running bit has its own synchronizer into ``tck`` and is always
+valid. The other fields are captured only while the synchronized done is
+high, and read as zero before that, because they are held steady only once
+BIST is done. A completed run with no fault reads done 1, pass 1, fail 0
+and a cycle count of 2,564 (0xA04), which is within the 4,000 cycles
+allowed.
+
+Running BIST
+------------
+
+The sequence below starts with ``clk`` running at speed, test mode off and
+the TAP in Test-Logic-Reset, reached by a low pulse on ``trst_n`` or by
+five TCK cycles with TMS high. TDI is only sampled in the shift states and is shown
+there. Each line is one TCK cycle, as the TMS value and the state reached.
+
+1. Quiet the ports. Assert ``rst_n`` for at least 8 ``clk`` cycles and keep
+   ``win_valid`` and ``job_valid`` low until BIST has started (see Quiet
+   ports below).
+
+2. Go to Run-Test/Idle with TMS 0.
+
+3. Load MBIST_CTRL into the instruction register:
+
+   ====  ==================  ====================================
+   TMS   state reached       TDI
+   ====  ==================  ====================================
+   1     Select-DR-Scan
+   1     Select-IR-Scan
+   0     Capture-IR
+   0     Shift-IR
+   0     Shift-IR            0 (bit 0), TDO shows 1
+   0     Shift-IR            0 (bit 1), TDO shows 0
+   0     Shift-IR            0 (bit 2), TDO shows 1
+   1     Exit1-IR            1 (bit 3), TDO shows 0
+   1     Update-IR
+   0     Run-Test/Idle       the instruction loads on this edge
+   ====  ==================  ====================================
+
+4. Write 1 to MBIST_CTRL with TMS 1, 0, 0 (Select-DR-Scan, Capture-DR,
+   Shift-DR), then TMS 1 with TDI 1 (Exit1-DR), TMS 1 (Update-DR) and
+   TMS 0 (Run-Test/Idle). The request is set on the last edge.
+
+5. Wait in Run-Test/Idle. The request passes a two-flop synchronizer into
+   ``clk``, the BIST controller closes the fill and job ports for two
+   cycles, and then runs for 2,564 core cycles (2.42 us at 943 ps), which is
+   122 TCK cycles at 50 MHz. Waiting 130 TCK cycles covers the
+   synchronizers in both directions.
+
+6. Load MBIST_STATUS (1001) into the instruction register as in step 3,
+   with TDI 1, 0, 0, 1.
+
+7. Read MBIST_STATUS with TMS 1, 0, 0 (Select-DR-Scan, Capture-DR,
+   Shift-DR), then 27 cycles with TMS 0 and one with TMS 1 (Exit1-DR),
+   collecting 28 bits from TDO, then TMS 1 (Update-DR) and TMS 0
+   (Run-Test/Idle). If done reads 0, repeat this step.
+
+8. Load MBIST_CTRL again and write 0. The request is withdrawn and the
+   results stay readable.
+
+9. Rewrite lambda and refill the window (see After BIST below).
+
+While BIST runs, the configuration ring's STATUS register shows BIST
+running, and then BIST done and BIST failed.
+
+Quiet ports
+-----------
+
+BIST starts only while the core is idle, which means all of the following:
+
+* the window is free, with no fill beat taken since it became free,
+* no job beat has been taken for a job that has not finished,
+* no job descriptor is waiting and both job slots are free,
+* no result is staged or on offer.
+
+When the request arrives with the core idle, the fill and job ports are
+held not ready for two cycles. BIST starts only if the core stayed idle
+through both, which catches a beat taken in the cycle before ready fell.
+Otherwise the controller withdraws and waits, and it starts as soon as the
+core is idle again with the request still held. The tester or the top must
+therefore keep ``win_valid`` and ``job_valid`` low from the request until
+the run has started, or a late beat can delay the start indefinitely. The
+simplest idle state is the one after ``rst_n``.
+
+From the start until BIST ends, every unit but the BIST controller and the
+crossings is held in reset, the fill and job ports are not ready, no result
+is offered, and ring writes to LAMBDA and CLEAR wait. The engine comes up as after ``rst_n`` when BIST
+ends, even while the request is still high.
+
+Abandon
+-------
+
+Writing 0 to MBIST_CTRL during a run, or any TAP reset (``trst_n`` low or
+Test-Logic-Reset reached with TMS), withdraws the request. BIST stops, done
+and pass stay 0, and the engine comes up as after ``rst_n``. Fail bits
+caught before the abandon and the cycle count at the abandon are kept but
+cannot be read through the TAP, because done is 0. The ring's BIST failed
+bit still shows them.
+
+``rst_n`` during a run also stops BIST and clears its results. The request
+held in MBIST_CTRL then starts a new run once the core is idle again, so
+the request should be withdrawn first when a stopped run is not wanted.
+
+Results hold until the next start or ``rst_n``. A new run needs the
+request to be written 0 and then 1, because a finished controller waits for
+the request to fall.
+
+After BIST
+----------
+
+BIST overwrites every macro, so the window, the target, the current blocks,
+the predictors, the staged results and the lambda table are lost. It also
+clears the lambda-loaded mask, and no job header is accepted until all 64
+LAMBDA entries (ring addresses 0x100 to 0x13F) have been written again. A
+table partly written before BIST counts as not loaded. The window is free
+after BIST and must be filled before the first job.
+
+Test mode
+---------
+
+TEST_CTRL sets test mode. It is synchronized into ``clk`` and ``clk_ring``
+by two synchronizers that have no reset and are kept off the scan chains,
+so at least three cycles of each clock must pass after the update before
+the first shift. In test mode each domain's reset comes straight from its
+pin, and each macro wrapper returns its functional write data as read
+data, so the logic behind the macros is tested by scan. Test mode must be
+off while BIST runs, because with the bypass every read would fail.
+
+The TAP must stay out of Test-Logic-Reset while scan runs, because that
+state clears test mode. Holding TMS low keeps it in Run-Test/Idle. Use of
+the scan chains is described in the Invermere-ME integration notes,
+section Scan.
