@@ -41,7 +41,7 @@ foreach flavor {L SL} {
 }
 
 # floorplan sizes
-set core_width 292.0
+set core_width 276.0
 set core_height 200.0
 set core_margin 2.16
 set macro_halo 2.0
