@@ -42,11 +42,10 @@ if {$units eq "units"} {
 link_design invermere_me
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# clock gates
-set gates [get_cells -quiet *u_icg]
-if {[llength $gates]} {
-  set_dont_touch $gates
-}
+# reset bypass gates
+# Each reset_sync's test-mode bypass is a library gate that must stay whole, so
+# that case analysis on test mode blocks the reset pin at that gate.
+set_dont_touch [get_cells *u_bypass]
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
