@@ -121,7 +121,7 @@ figures_sources ?= $(check_flow)/power_sources.toml
 $(flow_dir)/scan_chains.txt: $(flow_dir)/final.odb
 	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
 
-$(flow_dir)/power_sources.toml: $(flow_dir)/pdn.odb
+$(flow_dir)/power_sources.toml: $(flow_dir)/pdn.odb flow/power_sources.tcl
 	$(call route_stage,flow/power_sources.tcl,$(flow_dir)/power_sources.log)
 
 $(check_cells): tests/netlist/cell_models.sh

@@ -3,9 +3,14 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the fanout limit has scan_en, which reaches every scan flop and clock gate,
-# built as a buffer tree.
+# the fanout limit has scan_en, which reaches every scan flop, built as a
+# buffer tree.
 set_max_fanout $max_fanout [current_design]
+
+# port buffers
+# Every port that switches meets a buffer of its own, not the logic behind it.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_tie_fanout [lindex $tie_cells 0]/H
 repair_tie_fanout [lindex $tie_cells 1]/L

@@ -81,6 +81,7 @@ set file [open $output w]
 puts $file "# bump sources of $top, written by flow/power_sources.tcl from $stage.odb"
 puts $file [format "# %d VDD and %d VSS bumps on a %.0f um lattice from (%.1f, %.1f), %.0f um squares" \
   [dict get $bumps VDD] [dict get $bumps VSS] $bump_pitch $origin_x $origin_y $bump_size]
+puts $file "\[power\]"
 foreach supply {VDD VSS} {
   puts $file "sources.$supply = \["
   puts $file "  [join [dict get $sources $supply] ",\n  "]"

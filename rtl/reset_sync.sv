@@ -7,6 +7,8 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic pin_reset;
+  logic bypass_reset;
 
   // assertion and release both wait for a clock edge
   always_ff @(posedge clk) begin
@@ -15,6 +17,16 @@ module reset_sync (
   end
 
   // scan controls reset straight from the pin
-  assign rst = test_mode ? ~rst_n : ~stage2_q;
+  // The bypass is a library gate kept through synthesis, so that outside test
+  // mode the pin is blocked at its first gate and reaches stage1_q alone.
+  assign pin_reset = ~rst_n;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A(test_mode),
+    .B(pin_reset),
+    .Y(bypass_reset)
+  );
+
+  assign rst = bypass_reset | (~test_mode & ~stage2_q);
 
 endmodule

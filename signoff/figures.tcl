@@ -155,7 +155,7 @@ if {[catch {open $sources_file} channel]} {
 } else {
   set supply ""
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*(#.*)?$} $line]} {
+    if {[regexp {^\s*(#.*)?$} $line] || $line eq "\[power\]"} {
       continue
     } elseif {[regexp {^sources\.(\w+)\s*=\s*\[$} $line -> supply]} {
       continue

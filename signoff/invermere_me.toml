@@ -1,4 +1,6 @@
-include = "signoff/invermere_me.limits.toml"
+# The bump sources are written from the power grid by flow/power_sources.tcl
+# and kept here so that the IR analysis feeds the grid where the bumps land.
+include = ["signoff/invermere_me.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -53,8 +55,14 @@ reason = "a lockup latch holds the shifted bit for half a cycle where a chain pa
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_req", "u_tap.test_mode", "u_mbist.bist_done", "u_mbist.state", "u_ring.req", "u_ring.ack", "u_ring.lambda_loaded", "u_fill.win_loaded", "u_rst_stage_core.rst", "u_intake.job_error"]
+from = ["u_tap.bist_req", "u_mbist.bist_done", "u_mbist.bist_active", "bist_fail_any", "u_ring.req", "u_ring.ack", "u_ring.lambda_loaded", "u_fill.win_loaded", "u_rst_stage_core.rst", "u_intake.job_error"]
 reason = "single bits that change once per handshake or event, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.cross_lambda", "u_ring.cross_qp", "u_ring.cross_data"]
+to = ["scan_out*"]
+reason = "a chain that ends on the ring's held data drives its scan output, which carries data only in shift and is read by nothing in the other modes"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,3 +85,8 @@ scheme = "other"
 from = ["rst_n", "rst_ring_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester drives each reset straight from its pin through the reset_sync bypass"
+
+# committed copies of generated files
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"

@@ -425,11 +425,16 @@ module invermere_me_tb;
     end
   end
 
+  // outputs before the first reset has acted come from a random start state
+  bit reset_acted;
+
   always @(posedge clk) begin
     if (rst_n === 1'b0)
       core_reset_edges++;
     else
       core_reset_edges = 0;
+    if (core_reset_edges >= PORT_RESET_EDGES)
+      reset_acted = 1;
 
     if (core_reset_edges >= PORT_RESET_EDGES) begin
       if (win_ready !== 1'b0 || job_ready !== 1'b0 || res_valid !== 1'b0)
@@ -454,22 +459,22 @@ module invermere_me_tb;
     end
 
     // a beat on offer stays until taken
-    if (held_valid && core_reset_edges == 0) begin
+    if (held_valid && reset_acted && core_reset_edges == 0) begin
       if (res_valid !== 1'b1 || res_data !== held_data || res_last !== held_last)
         fail($sformatf("result beat withdrawn or changed while not taken: %h -> valid %b %h",
                        held_data, res_valid, res_data));
     end
-    held_valid = res_valid === 1'b1 && res_ready !== 1'b1 && core_reset_edges == 0;
+    held_valid = reset_acted && res_valid === 1'b1 && res_ready !== 1'b1 && core_reset_edges == 0;
     held_data = res_data;
     held_last = res_last;
 
     // first cycle of each beat 0 on offer
-    if (res_valid === 1'b1 && !offer_pending && !result_phase) begin
+    if (reset_acted && res_valid === 1'b1 && !offer_pending && !result_phase) begin
       offer_pending = 1;
       offer_start_ns = previous_edge_ns;
     end
 
-    if (core_reset_edges < PORT_RESET_EDGES && res_valid === 1'b1 && res_ready === 1'b1) begin
+    if (reset_acted && core_reset_edges < PORT_RESET_EDGES && res_valid === 1'b1 && res_ready === 1'b1) begin
       if (res_last !== result_phase)
         fail($sformatf("res_last %b on beat %0d", res_last, result_phase));
       if (!result_phase) begin
@@ -554,11 +559,15 @@ module invermere_me_tb;
     end
   end
 
+  bit ring_reset_acted;
+
   always @(posedge clk_ring) begin
     if (rst_ring_n === 1'b0)
       ring_reset_edges++;
     else
       ring_reset_edges = 0;
+    if (ring_reset_edges >= PORT_RESET_EDGES)
+      ring_reset_acted = 1;
     if (ring_reset_edges >= PORT_RESET_EDGES) begin
       if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
         fail($sformatf("ring port open in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready,
@@ -569,10 +578,10 @@ module invermere_me_tb;
     if (ring_held_valid && ring_reset_edges == 0
         && (ring_out_valid !== 1'b1 || ring_out_data !== ring_held_data))
       fail($sformatf("ring word withdrawn or changed while not taken: %h", ring_held_data));
-    ring_held_valid = ring_out_valid === 1'b1 && ring_out_ready !== 1'b1 && ring_reset_edges == 0;
+    ring_held_valid = ring_reset_acted && ring_out_valid === 1'b1 && ring_out_ready !== 1'b1 && ring_reset_edges == 0;
     ring_held_data = ring_out_data;
 
-    if (ring_reset_edges < PORT_RESET_EDGES && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+    if (ring_reset_acted && ring_reset_edges < PORT_RESET_EDGES && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
       if (!ring_word_phase) begin
         ring_header = ring_out_data;
         ring_word_phase = 1;
