@@ -53,14 +53,14 @@ previous_repair := $(flow_dir)/cts
 previous_route_global := $(flow_dir)/repair
 previous_route_detail := $(flow_dir)/route_global
 previous_final := $(flow_dir)/route_detail
-helpers := flow/settings.tcl flow/scan_trace.tcl
+stage_includes := flow/settings.tcl flow/scan_trace.tcl
 
 $(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))
 $(foreach stage,$(filter-out floorplan,$(stages)),$(eval $(flow_dir)/$(stage).odb: | $(previous_$(stage)).odb))
 $(flow_dir)/floorplan.odb: | $(netlist)
 
 $(flow_dir)/%.sha: FORCE
-	$(call stamp,flow/$*.tcl $(helpers) $(constraints) $(filter %.sha,$^))
+	$(call stamp,flow/$*.tcl $(stage_includes) $(constraints) $(filter %.sha,$^))
 
 $(flow_dir)/%.odb: $(flow_dir)/%.sha
 	$(call route_stage,flow/$*.tcl,$(flow_dir)/$*.log)
@@ -165,7 +165,7 @@ $(flow_dir)/%.v: $(flow_dir)/%.odb
 
 ci:
 	mkdir -p $(ci_dir)
-	signoff run signoff/invermere_me.toml --only lock,design,bench --out $(ci_dir)/bench
+	signoff run signoff/invermere_me.toml --only lock,design,bench,coverage,mutants --out $(ci_dir)/bench
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))

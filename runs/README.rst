@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the committed scripts of its commit.
+Setup and hold are the router's own timing at SS on extracted parasitics
+(hold also at FF, the worse of the two is given), in ps. Overflow is the
+global route's last figure, in tracks. DRC is the detailed router's
+violation count. Area is the routed utilization over the core. The record
+of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - core (um)
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `four_lanes`_
+     - four lanes, 92,766 cells
+     - 292 x 200
+     - routed
+     - +45.5
+     - 0
+     - +6.2
+     - 33
+     - 0
+     - 52.3%
+   * - `three_lanes_wide`_
+     - three lanes, 83,082 cells
+     - 292 x 199.8
+     - GDS
+     - +54.4
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 50.2%
+   * - `three_lanes_276`_
+     - three lanes, 83,082 cells
+     - 276 x 199.8
+     - GDS, sign-off
+     - +30.0
+     - 0
+     - +7.1
+     - 61
+     - 0
+     - 52.7%
+
+.. _four_lanes: four_lanes.rst
+.. _three_lanes_wide: three_lanes_wide.rst
+.. _three_lanes_276: three_lanes_276.rst
+
+The synthesis runs that set the lane count are in `trial_synthesis`_.
+
+.. _trial_synthesis: trial_synthesis.rst
