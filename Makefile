@@ -18,7 +18,7 @@ export FLOW_NETLIST := $(abspath $(netlist))
 export FLOW_SDC := $(abspath constraints/func.sdc)
 export FLOW_OUT := $(abspath $(flow_dir))
 
-.PHONY: all synth floorplan place cts route final views signoff check-scan check-bist check-reset check-figures ci clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff check-scan check-bist check-reset check-figures check-lef ci clean FORCE
 all: final
 
 # content stamps
@@ -96,13 +96,33 @@ $(gds): $(flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
 final: $(gds)
 
 # hand-off views
-views: $(gds)
+# Each corner's timing model is written in a session of its own. The SS session
+# also writes the abstract, the netlist and the constraints.
+views_corners := ss tt ff
+views_libs := $(foreach corner,$(views_corners),$(views_dir)/invermere_me_$(corner).lib)
+views_lef := $(views_dir)/invermere_me.lef
+
+views: $(gds) $(views_libs) $(views_dir)/scan_chains.txt
+	cp $(gds) $(views_dir)/invermere_me.gds
+	cp $(flow_dir)/final.spef $(views_dir)/invermere_me.spef
+
+$(views_libs): $(views_dir)/invermere_me_%.lib: $(flow_dir)/final.odb flow/views.tcl flow/settings.tcl $(constraints)
 	mkdir -p $(views_dir)
-	cp $(gds) $(flow_dir)/final.v $(flow_dir)/final.spef $(views_dir)/
-	$(call route_stage,flow/views.tcl,$(views_dir)/views.log)
+	VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_$*.log)
+
+$(views_lef): $(views_dir)/invermere_me_ss.lib ;
+
+$(views_dir)/scan_chains.txt: $(flow_dir)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
+	mkdir -p $(views_dir)
+	SCAN_DEF_FILE=$(abspath $@) $(call route_stage,flow/scan_def.tcl,$(views_dir)/scan_def.log)
+
+# abstract check, then a copy with one band closed, which it must reject
+check-lef: $(views_lef)
+	tclsh flow/check_lef.tcl $(views_lef)
+	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-signoff: final check-scan check-bist check-reset check-figures
+signoff: final check-scan check-bist check-reset check-figures check-lef
 	signoff run signoff/invermere_me.toml
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 

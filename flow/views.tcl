@@ -55,6 +55,9 @@ foreach obstruction [$block getObstructions] {
     lappend bands [list [$box xMin] [$box xMax]]
   }
 }
+if {[llength $bands] != $band_count} {
+  error "views: [llength $bands] M7 blockages in the layout, expected $band_count bands"
+}
 set closed {}
 set left [$die xMin]
 foreach band [lsort -integer -index 0 $bands] {
