@@ -52,7 +52,7 @@ dict for {branch members} $branches {
   }
   set count [llength $members]
   set centre [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set domain [lsearch -exact $scan_clocks [lindex $branch 0]]
+  set domain [lsearch -exact $chain_clock_order [lindex $branch 0]]
   lappend ordered_branches [list [list $domain {*}$centre] $branch]
 }
 set ordered_branches [lsort -command compare_keys -index 0 $ordered_branches]

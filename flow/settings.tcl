@@ -73,6 +73,9 @@ set chain_count 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_clocks {clk clk_ring}
+# Chains take the ring domain first, so every chain ends on a core flop and
+# each scan output stays in the core domain.
+set chain_clock_order {clk_ring clk}
 # The test-mode synchronizers must hold their value while the chains shift,
 # so both of their stages stay plain and off the chains.
 set scan_exclude {u_sync_test_*}
@@ -81,6 +84,8 @@ set async_inputs {rst_n rst_ring_n trst_n}
 # placement density
 set place_density 0.62
 set cell_padding 1
+set mouth_depth 25.0
+set mouth_density 40
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -98,6 +103,8 @@ set slvt_share_limit 0.32
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.2
+set upper_layers M5-M7
+set upper_adjustment 0.1
 
 proc read_libraries {} {
   global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files

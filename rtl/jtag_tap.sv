@@ -93,7 +93,8 @@ module jtag_tap (
   end
 
   // the running bit changes at any time, so it has its own synchronizer.
-  // the other status bits are stable only once bist_done_sync is high.
+  // the other status bits are stable only once bist_done_sync is high, and the
+  // done bit itself is taken from that synchronizer.
   sync_cell u_sync_running (
     .clk (tck),
     .rst (1'b0),
@@ -101,7 +102,7 @@ module jtag_tap (
     .q   (running_sync)
   );
 
-  assign status_capture = bist_done_sync ? {bist_status[27:14], running_sync, bist_status[12:0]} : {14'd0, running_sync, 13'd0};
+  assign status_capture = bist_done_sync ? {bist_status[27:14], running_sync, bist_done_sync, bist_status[11:0]} : {14'd0, running_sync, 13'd0};
 
   // data registers share one shift register, entered at the selected length
   always_ff @(posedge tck or negedge trst_n) begin

@@ -59,12 +59,6 @@ from = ["u_tap.bist_req", "u_mbist.bist_done", "u_mbist.bist_active", "bist_fail
 reason = "single bits that change once per handshake or event, each through a two-flop sync_cell"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring.cross_lambda", "u_ring.cross_qp", "u_ring.cross_data"]
-to = ["scan_out*"]
-reason = "a chain that ends on the ring's held data drives its scan output, which carries data only in shift and is read by nothing in the other modes"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring.cross_lambda", "u_ring.cross_qp", "u_ring.cross_data"]
 reason = "the ring's write is held from before the request rises until the acknowledge returns, and the core loads it on the synchronized request"
