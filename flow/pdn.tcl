@@ -32,12 +32,13 @@ for {set pair 0} {$pair < $m7_pairs} {incr pair} {
 }
 
 # M8 and M9 mesh
-# straps sit a quarter pitch either side of each bump column and row, so every
-# bump square holds two straps of its own supply.
+# straps are centred a quarter pitch either side of each bump column and row,
+# so every bump square holds three straps of each supply. The offset places
+# a strap's centre, not its edge.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 lassign $bump_origin origin_x origin_y
-set offset_x [expr {fmod($origin_x - $mesh_pitch / 4 - $mesh_width / 2 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
-set offset_y [expr {fmod($origin_y - $mesh_pitch / 4 - $mesh_width / 2 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
+set offset_x [expr {fmod($origin_x - $mesh_pitch / 4 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
+set offset_y [expr {fmod($origin_y - $mesh_pitch / 4 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
