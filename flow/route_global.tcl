@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage repair 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# M5 to M7 carry no cell pins and are filled closer to their tracks by the
+# detailed router, so less of them is held back here. The placer keeps the
+# common figure.
+set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
