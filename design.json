@@ -78,7 +78,7 @@
       "+test=ring",
       "+test=resets",
       "+test=bist",
-      "+test=tap",
+      "+test=tap +faulty_macro=u_cur_0",
       "+test=window",
       "+test=random +seed=2",
       "+test=random +seed=3"

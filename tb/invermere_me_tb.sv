@@ -21,7 +21,7 @@ module invermere_me_tb;
   // 128 is a sign-off goal, not a property of this build
   localparam int STEP_CYCLES_MAX = PASSES * 64;
   localparam int LOOP_CYCLES_MAX = 16;
-  localparam int MBIST_CYCLES_MAX = 4000;
+  localparam int MBIST_CYCLES = 2564;
   localparam logic [31:0] IDCODE = 32'h14D45001;
   localparam logic [15:0] RING_ID = 16'h4D45;
   localparam logic [63:0] BEAT1_MASK = 64'h00C0_00FF_FFFF_FFFF;
@@ -34,6 +34,10 @@ module invermere_me_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_TEST_CTRL = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam string MACRO_NAMES[12] = '{"u_win_l0_b0", "u_win_l0_b1", "u_win_l0_b2", "u_win_l0_b3", "u_win_l1_b0",
+                                        "u_win_l1_b1", "u_win_l1_b2", "u_win_l1_b3", "u_tgt", "u_cur_0", "u_cur_1",
+                                        "u_prm"};
 
   localparam int STATUS_LAMBDA = 0;
   localparam int STATUS_WINDOW = 1;
@@ -1368,6 +1372,29 @@ module invermere_me_tb;
       lambda_write_under_reset(1, offset, 30 + offset % 8);
   endtask
 
+  // fail bits of the macros that +faulty_macro selects
+  function automatic logic [11:0] faulty_macro_bits();
+    string name;
+    logic [11:0] bits;
+    bits = '0;
+    if (!$value$plusargs("faulty_macro=%s", name) || name.len() == 0)
+      return bits;
+    foreach (MACRO_NAMES[m])
+      for (int i = 0; i + name.len() <= MACRO_NAMES[m].len(); i++)
+        if (MACRO_NAMES[m].substr(i, i + name.len() - 1) == name)
+          bits[m] = 1'b1;
+    return bits;
+  endfunction
+
+  // status of a finished run
+  task automatic check_bist_result(logic [27:0] status, logic [11:0] fail_bits, string what);
+    $display("%s: MBIST_STATUS %h", what, status);
+    if (status[12] !== 1'b1 || status[11:0] !== fail_bits || status[14] !== (fail_bits == 0) || status[15] !== 1'b0)
+      fail($sformatf("%s: status %h, expected fail bits %h", what, status, fail_bits));
+    if (int'(status[27:16]) != MBIST_CYCLES)
+      fail($sformatf("%s: BIST took %0d cycles, expected %0d", what, int'(status[27:16]), MBIST_CYCLES));
+  endtask
+
   task automatic wait_bist_done(output logic [27:0] status, input int polls);
     for (int n = 0; n < polls; n++) begin
       bist_status(status);
@@ -1438,10 +1465,7 @@ module invermere_me_tb;
     if (longest_win_closed < cycles)
       fail($sformatf("fill port closed for %0d cycles of a %0d-cycle BIST", longest_win_closed, cycles));
     $display("FIGURE mbist_cycles %0d", cycles);
-    if (!status[14] || status[11:0] != 0 || status[15])
-      fail($sformatf("BIST failed: status %h", status));
-    if (cycles == 0 || cycles > MBIST_CYCLES_MAX)
-      fail($sformatf("BIST took %0d cycles", cycles));
+    check_bist_result(status, '0, "BIST after a held result");
     expect_status(STATUS_BIST_DONE, 1, "BIST done");
     expect_status(STATUS_BIST_FAILED, 0, "BIST failed");
     bist_request(0, 1);
@@ -1469,6 +1493,7 @@ module invermere_me_tb;
       @(posedge clk);
     write_lambdas(40, 47);
     wait_bist_done(status, 12);
+    check_bist_result(status, '0, "BIST after a core reset");
     bist_request(0, 1);
     write_lambdas(48, 63);
     expect_status(STATUS_LAMBDA, 0, "lambda loaded with entries written before BIST only");
@@ -1606,9 +1631,10 @@ module invermere_me_tb;
     tap_ir(IR_MBIST_CTRL, captured);
     tap_dr(1, 64'h1, out_bits);
     wait_bist_done(status, 12);
-    if (!status[14])
-      fail($sformatf("BIST after trst_n: status %h", status));
+    check_bist_result(status, faulty_macro_bits(), "BIST after trst_n");
     $display("FIGURE mbist_cycles %0d", int'(status[27:16]));
+    expect_status(STATUS_BIST_DONE, 1, "BIST done after trst_n");
+    expect_status(STATUS_BIST_FAILED, faulty_macro_bits() != 0, "BIST failed after trst_n");
     bist_request(0, 1);
     tap_trst();
   endtask
