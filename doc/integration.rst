@@ -1,8 +1,8 @@
 Invermere-ME integration notes
 ==============================
 
-``invermere_me`` is delivered as a flat hard block of 296.3 x 204.3 um
-with a 292 x 200 um core, twelve SRAM macros, three clock domains, 16 scan
+``invermere_me`` is delivered as a flat hard block of 280.32 x 204.32 um
+with a 276 x 199.8 um core, twelve SRAM macros, three clock domains, 16 scan
 chains and its own TAP. Its function, floorplan and clocking are
 specified in the Invermere-ME specification, and its ports and registers in
 the Invermere-ME interface specification. These notes give what the chip
@@ -20,8 +20,9 @@ GDS                         the block's layout merged with the standard cells.
 LEF abstract                outline, signal pins, VDD and VSS pins on M9, and
                             obstructions on the layers the block uses, with M7
                             open in the six bands
-Liberty                     timing model of the routed block at the SS corner,
-                            written without port drivers
+Liberty                     timing models of the routed block at the SS, TT
+                            and FF corners, each written with that corner
+                            alone loaded and without port drivers
 netlist                     Verilog of the routed database, with scan
 SPEF                        parasitics of the routed database
 SDC                         the functional constraints as applied to the
@@ -41,7 +42,7 @@ Clocks and resets
 The chip supplies ``clk`` (943 ps), ``clk_ring`` (4 ns) and ``tck``
 (20 ns), mutually asynchronous, and all three must run while their resets
 are asserted. In shift the tester drives ``clk`` and ``clk_ring`` at
-100 MHz in phase. The clock pin ``clk`` is on the south edge at x = 202.3
+100 MHz in phase. The clock pin ``clk`` is on the south edge at x = 191.7
 um, nearest the root of the block's tree. The block has no clock gates.
 
 ``rst_n`` and ``rst_ring_n`` are asynchronous, active low, and must be held
@@ -95,13 +96,14 @@ ring, TAP, scan, clocks and resets             south   M5
 =============================================  ======  ===================
 
 Fill pins lie between the two macro rows. Job pins and the south group lie
-east of x = 202.3 um, clear of the macro rows.
+east of x = 191.7 um, clear of the macro rows.
 
 M7 bands and the abstract
 -------------------------
 
 The chip routes its sample buses north to south across the block on M7.
-Six vertical bands, each 16.2 um wide and spanning the die height, are kept
+Six vertical bands, each 15.33 um wide at a pitch of 46.0 um and spanning
+the die height, are kept
 free for them. Inside the block the bands are routing blockages on M7 and
 hold no supply metal. The abstract is the reverse of the layout on M7. It
 obstructs M7 everywhere but the bands, so the chip's router uses exactly
@@ -110,9 +112,9 @@ those tracks and no others over the block.
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
 ====  ===============  ====  ===============
-0     18.38 - 34.60    3     164.38 - 180.61
-1     67.05 - 83.27    4     213.05 - 229.27
-2     115.72 - 131.94  5     261.72 - 277.94
+0     17.49 - 32.83    3     155.49 - 170.82
+1     63.49 - 78.83    4     201.49 - 216.82
+2     109.49 - 124.82  5     247.49 - 262.82
 ====  ===============  ====  ===============
 
 The LEF holds the exact rectangles. The bands take one third of M7 across

@@ -442,14 +442,18 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is 292 x 200 um (58,400 um2, ratio 1.46) inside a 2.16 um margin,
-so the die is 296.3 x 204.3 um. At the 53% utilization target the core
-holds 30,950 um2 of cells and macros. The macros take 15,430 um2 (nine at
-33.25 x 46.8 um, two at 16.72 x 21.6 um and one at 16.72 x 42.0 um),
-which leaves 15,520 um2 for standard cells. Synthesis of the three-lane
-design gives 26,577 um2 with macros, or 11,150 um2 of cells, so the outline
-allows 39% growth through scan flops, tap cells, the clock tree, repair and
-hold buffers. Utilization is measured on the routed design.
+The outline is fixed at RTL freeze from the routed area of the first
+three-lane pass. That pass routed at 50.15% on a 292 x 199.8 um core, so
+cells, taps and macros took 0.5015 x 292 x 199.8 = 29,260 um2. At 53%
+the core is 55,210 um2. The height is held by the two macro rows and the
+band between them, so the core is 276 x 199.8 um (ratio 1.38) inside a
+2.16 um margin, and the die is 280.32 x 204.32 um. The macros take
+15,430 um2 (nine at 33.25 x 46.8 um, two at 16.72 x 21.6 um and one at
+16.72 x 42.0 um). Synthesis of the three-lane design gives 11,100 um2 of
+standard cells, and scan flops, taps, the clock tree, repair and hold
+buffers bring the routed cells to about 13,800 um2. Utilization is
+measured on the routed design (standard cells and taps, no fill or decap,
+plus macros, over the core).
 
 Macros
 ~~~~~~
@@ -458,8 +462,10 @@ Every fakeram pin sits on the macro's west edge on M4. List 0's four banks
 form a row along the north edge and list 1's along the south edge. Each
 row is laid out as two facing pairs, bank 0 mirrored facing bank 1 across a
 channel, then bank 2 mirrored facing bank 3, with banks 1 and 2 back to
-back 1.5 um apart. The row is 4 x 33.25 + 2 x 30.8 + 1.5 = 196.2 um long
-from the west edge of the core. The target macro sits 10 um east of the
+back 1.5 um apart. The channel width follows from the M7 band pitch (two
+pitches less two macro widths, 2 x 46.0 - 2 x 33.25 = 25.5 um), so that
+both channels of a row sit between bands. The row is 4 x 33.25 + 2 x 25.5
++ 1.5 = 185.5 um long from the west edge of the core. The target macro sits 10 um east of the
 rows at mid-height. The two current-block macros are stacked at the north
 edge 12 um east of the rows, and the parameter macro 12 um east of them.
 The row aligner and the lanes sit in the 106 um band between the two rows.
@@ -469,14 +475,13 @@ M7 bands and channels
 
 Signal routing uses M2 to M7, and M8 and M9 carry power. One third of M7
 is left to the top's sample buses, which cross the block north to south.
-Six vertical bands are blocked on M7 for them, each 16.2 um wide and
-centred in one sixth of the core width (a period of 48.7 um), so the bands
-cover one third of the core and the gaps between them are 32.4 um. The
+Six vertical bands are blocked on M7 for them, each 15.33 um wide and
+centred in one sixth of the core width (a period of 46.0 um), so the bands
+cover one third of the core and the gaps between them are 30.7 um. The
 channel width is derived from the band period as
-``2 * 48.7 - 2 * 33.25 = 30.8`` um, so each facing pair spans two periods
+``2 * 46.0 - 2 * 33.25 = 25.5`` um, so each facing pair spans two periods
 and both channels fall on gaps between bands. The second channel of each
-row is shifted 1.5 um east by the gap between banks 1 and 2 and overlaps
-its band edge by 0.7 um.
+row is shifted 1.5 um east by the gap between banks 1 and 2.
 
 Power grid
 ~~~~~~~~~~
@@ -490,7 +495,8 @@ M5          straps 0.12 um wide at a 5.4 um pitch, over rows and macros,
 M6          straps 0.288 um wide at a 5.4 um pitch
 M7          five pairs of 0.544 um straps in each gap between bands, none
             in the bands
-M8, M9      mesh of 1.6 um straps at a 6.25 um pitch
+M8, M9      mesh of 1.6 um straps at a 6.25 um pitch, centred a quarter
+            pitch either side of every bump column and row
 ==========  ==============================================================
 
 The M7 pairs take about 17% of the tracks in each gap, so the block's
@@ -511,3 +517,10 @@ north edge east of the list 0 row, and result pins the east edge. Ring,
 TAP, scan and reset pins take the south edge east of the list 1 row. The
 clock pin is at the west end of that span, nearest the middle band, where
 the clock tree's root is placed.
+
+RTL freeze
+----------
+
+The RTL that this document describes is frozen at commit 975fb9d, and the
+outline above was fixed with it. A later change to the RTL must give its
+reason from a sign-off report, a review case or a failing test.
