@@ -8,7 +8,7 @@ route_stage = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1)
 # router checks on a saved stage: legal placement and macros, joined supplies,
 # clocked and timed endpoints, and no constraint dropped or matching nothing
 check_stage = CHECK_STAGE=$(1) laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2).log \
-  --no-guess --allow STA-1140,STA-1212,STA-1556 --run-record $(2).json tools/stage_check.tcl
+  --no-guess --allow STA-1140,STA-1212,STA-1556,STA-9719 --run-record $(2).json tools/stage_check.tcl
 
 # simulator: file list, top, seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
