@@ -164,7 +164,7 @@ check-bist: $(check_cells) $(check_flow)/final.odb
 	grep -h '^FIGURE\|^MBIST' $(checks_dir)/bist.log $(checks_dir)/bist_fault.log
 
 check-reset: $(check_cells) $(check_flow)/final.odb
-	printf '%s\n' +incdir+tests/netlist $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
 	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
 	  tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_netlist.f

@@ -9,7 +9,7 @@ module reset_x_tb;
   logic         tck = 1'b0;
   logic         rst_n = 1'b0;
   logic         rst_ring_n = 1'b0;
-  logic         trst_n = 1'b0;
+  logic         trst_n = 1'b1;
   logic         tms = 1'b1;
   logic         tdi = 1'b0;
   logic         tdo;
@@ -112,6 +112,10 @@ module reset_x_tb;
     @(posedge clk_ring);
     ring_released = 1'b1;
   end
+
+  // The TAP clears on the falling edge of trst_n, as its flops do at power-up,
+  // so the pin falls at once rather than starting low with no edge.
+  initial #1 trst_n = 1'b0;
 
   initial begin
     logic [31:0] idcode;
