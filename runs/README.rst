@@ -51,10 +51,36 @@ of each run that decided something is beside this table.
      - 61
      - 0
      - 52.7%
+   * - `overflow`_
+     - three lanes, 82,433 cells
+     - 276 x 199.8
+     - global route
+     - +50.1
+     - 0
+     - +7.3
+     - 3
+     - n/a
+     - 53.0%
+   * - `final`_
+     - three lanes, 82,433 cells
+     - 276 x 199.8
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +4.1
+     - 4
+     - 0
+     - 53.0%
 
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
 .. _three_lanes_276: three_lanes_276.rst
+.. _overflow: overflow.rst
+.. _final: final.rst
+
+Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
++3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
+``signoff run --record``.
 
 The synthesis runs that set the lane count are in `trial_synthesis`_.
 
