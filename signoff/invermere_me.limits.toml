@@ -130,10 +130,11 @@ macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram_256x64 = 1.5
 
-# one eight-neighbor step on 32x32 with four lanes, first lane cycle to last
+# one eight-neighbor step on 32x32, first lane cycle to last: ceil(8/lanes) x 64,
+# with the three lanes that trial synthesis set
 [[goal]]
 figure = "bench_step_cycles"
-max = 128
+max = 192
 
 # step loop, last window read of a step to the job's next window read
 [[goal]]
@@ -144,3 +145,8 @@ max = 16
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 4000
+
+# outline fixed at RTL freeze: 53% utilization, 280.32 x 204.32 um die
+[[goal]]
+figure = "die_area_um2"
+max = 57275
