@@ -7,7 +7,7 @@ include tools/tools.mk
 build := build
 synth_dir := $(build)/synth
 flow_dir ?= $(build)/flow
-views_dir := $(build)/views
+views_dir ?= $(build)/views
 ci_dir ?= $(build)/ci
 
 rtl := $(sort $(wildcard rtl/*.sv))
@@ -97,20 +97,38 @@ final: $(gds)
 
 # hand-off views
 # Each corner's timing model is written in a session of its own. The SS session
-# also writes the abstract, the netlist and the constraints.
+# also writes the abstract, the netlist and the constraints of every mode.
 views_corners := ss tt ff
+views_modes := func shift capture mbist
 views_libs := $(foreach corner,$(views_corners),$(views_dir)/invermere_me_$(corner).lib)
+views_sdcs := $(foreach mode,$(views_modes),$(views_dir)/invermere_me_$(mode).sdc)
 views_lef := $(views_dir)/invermere_me.lef
+views_spef := $(views_dir)/invermere_me.spef
+views_damaged := $(views_dir)-damaged
 
-views: $(gds) $(views_libs) $(views_dir)/scan_chains.txt
+views: $(gds) $(views_libs) $(views_spef) $(views_dir)/scan_chains.txt
 	cp $(gds) $(views_dir)/invermere_me.gds
-	cp $(flow_dir)/final.spef $(views_dir)/invermere_me.spef
+	VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/check_views.tcl,$(views_dir)/check_views.log) \
+	  > $(views_dir)/check_views.out 2>&1 || { grep -h '^FAIL\|rror' $(views_dir)/check_views.out; exit 1; }
+	grep -h '^PASS\|^check_views' $(views_dir)/check_views.out
+	rm -rf $(views_damaged)
+	tclsh tests/cases/views_damage.tcl $(views_dir) $(views_damaged)
+	! VIEWS_DIR=$(abspath $(views_damaged)) $(call route_stage,flow/check_views.tcl,$(views_damaged)/check_views.log) \
+	  > $(views_damaged)/check_views.out 2>&1
+	for check in lef_sides liberty_ss scan_chains sdc_func; do \
+	  grep "^FAIL $$check:" $(views_damaged)/check_views.out || exit 1; done
 
-$(views_libs): $(views_dir)/invermere_me_%.lib: $(flow_dir)/final.odb flow/views.tcl flow/settings.tcl $(constraints)
+# The SPEF is extracted by OpenROAD from the DEF written with the database.
+$(views_spef): $(flow_dir)/final.odb flow/views.tcl flow/settings.tcl
+	mkdir -p $(views_dir)
+	VIEWS_CORNER=parasitics VIEWS_DIR=$(abspath $(views_dir)) openroad -no_splash -no_init -exit \
+	  -threads $(FLOW_THREADS) -log $(views_dir)/views_parasitics.log flow/views.tcl
+
+$(views_libs): $(views_dir)/invermere_me_%.lib: $(flow_dir)/final.odb $(views_spef) flow/views.tcl flow/settings.tcl $(constraints)
 	mkdir -p $(views_dir)
 	VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_$*.log)
 
-$(views_lef): $(views_dir)/invermere_me_ss.lib ;
+$(views_lef) $(views_sdcs): $(views_dir)/invermere_me_ss.lib ;
 
 $(views_dir)/scan_chains.txt: $(flow_dir)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
 	mkdir -p $(views_dir)

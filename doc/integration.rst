@@ -21,20 +21,91 @@ LEF abstract                outline, signal pins, VDD and VSS pins on M9, and
                             obstructions on the layers the block uses, with M7
                             open in the six bands
 Liberty                     timing models of the routed block at the SS, TT
-                            and FF corners, each written with that corner
-                            alone loaded and without port drivers
+                            and FF corners, for the functional mode
+                            (``invermere_me_ss.lib``, ``_tt``, ``_ff``)
 netlist                     Verilog of the routed database, with scan
-SPEF                        parasitics of the routed database
-SDC                         the functional constraints as applied to the
-                            routed database
+SPEF                        parasitics of the routed database, one extraction
+                            for all three corners
+SDC                         the constraints of each mode as applied to the
+                            routed database (``invermere_me_func.sdc``,
+                            ``_shift``, ``_capture``, ``_mbist``)
 scan chain definition       every chain element in shift order, with its
                             clock and inversion parity
 BIST and TAP usage note     the Invermere-ME BIST and TAP usage note
 ==========================  ==================================================
 
-The macro timing models are typical only and are derated 10% either way,
-so every timing figure of the block that passes through a macro is an
-estimate.
+``make views`` compares the views with the routed DEF and the netlist
+before hand-off and stops on any difference. It checks the abstract's
+outline and the names, directions, layers, edges and shapes of its pins
+against the DEF, the netlist's ports against the DEF, the pins and
+directions of each timing model against the netlist's ports, and the scan
+chain definition against the chains traced through the netlist. It also
+loads each mode's SDC on the netlist and requires that every object it
+names is found.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC holds one mode's constraints, read on the routed database with
+the SS libraries and written back with every object resolved. The port
+budgets refer to a register clock pin whose SS latency is nearest the mean
+of its clock's registers, and the mode registers are held by case analysis
+on their output pins. The files therefore name instances of this netlist
+and are valid for it alone. They carry the port drivers (BUFx4_ASAP7_75t_L)
+and the 5 fF loads.
+
+=======  ================================  ===================================
+mode     clocks                            values held
+=======  ================================  ===================================
+func     ``clk`` 943 ps, ``clk_ring``      test mode 0, ``scan_en`` 0,
+         4 ns, ``tck`` 20 ns               ``scan_in`` 0
+shift    ``clk`` and ``clk_ring`` 10 ns    test mode 1, ``scan_en`` 1
+         in phase, ``tck`` 20 ns
+capture  as func                           test mode 1, ``scan_en`` 0,
+                                           ``scan_in`` 0
+mbist    as func                           test mode 0, BIST running,
+                                           ``scan_en`` 0, ``scan_in`` 0
+=======  ================================  ===================================
+
+In shift the functional ports are false paths, and in every other mode
+``scan_out`` is.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written with its own corner alone loaded, from the
+functional constraints without the port drivers and with the SPEF below.
+The models therefore cover the functional mode only, and shift, capture and
+BIST must be timed with the netlist, the SPEF and the mode's SDC.
+``scan_en`` and ``scan_in`` are held low in functional mode, so they have no
+timing arcs in the models. A model cannot hold a path exception that ends
+at a port, so ``scan_out`` keeps a clock-to-output arc from ``clk`` that the
+chip should ignore outside shift.
+
+Parasitics
+~~~~~~~~~~
+
+One SPEF serves the SS, TT and FF corners. The kit's extraction rules
+(``rcx_patterns.rules``) hold a single model with no corner variation, and
+sign-off extracts the routed DEF once and gives that extraction to every
+corner, so its SS, TT and FF parasitic files are identical. The SPEF is extracted
+in the same way, from the DEF with the kit's rules and with the cut
+resistances that the kit's LEF leaves out (17.2 ohm for V1 to V3, 11.8 ohm
+for V4 and V5, 8.2 ohm for V6 and V7, 6.3 ohm for V8 and V9). Its
+capacitances and resistances equal sign-off's on every net. The spread of
+wire parasitics across corners is not modelled, and the corners differ in
+their cell libraries alone. The layout tool's own extraction gives about 8%
+more wire capacitance and is not handed off.
+
+Estimates
+~~~~~~~~~
+
+The fakeram macros have typical timing views only, derated 10% either way
+in every mode, so every timing figure of a path that reaches or leaves a
+macro is an estimate. No port arc of the timing models passes through a
+macro, because every data input ends at a register and every output starts
+at one, so the models do not depend on the fakeram views. The busy power
+and the IR drop take assumed macro power (see Power) and are estimates too.
 
 Clocks and resets
 -----------------

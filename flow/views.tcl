@@ -2,7 +2,35 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set corner [env_or VIEWS_CORNER ss]
 set views_dir [env_or VIEWS_DIR $project_dir/build/views]
+set spef $views_dir/$top.spef
 file mkdir $views_dir
+
+# parasitics
+# This session runs in OpenROAD on the DEF, as sign-off extracts, because the
+# router's own extraction gives about 8% more wire capacitance. The rules hold
+# one model, so one SPEF serves SS, TT and FF.
+if {$corner eq "parasitics"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  read_def $out_dir/final.def
+
+  # The kit's LEF gives the cuts no resistance. These are the via values of
+  # its setRC.tcl in ohms, with V9 taken as V8.
+  set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  foreach {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  puts "views: $spef"
+  exit
+}
 
 # one corner a session, because with several loaded the fast model takes the
 # slow clock-to-output and hides hold at the top.
@@ -24,22 +52,35 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 read_db $out_dir/final.odb
+read_spef $spef
 
 # the model leaves out the port drivers, which would count in every arc.
 set ::timing_model 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $out_dir/final.spef
 write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 puts "views: $views_dir/${top}_$corner.lib"
 if {$corner ne "ss"} {
   exit
 }
 
-# netlist and constraints
+# netlist
 write_verilog $views_dir/$top.v
-write_sdc $views_dir/$top.sdc
+
+# constraints of each mode
+# The port budgets are resolved here against the SS clock arrival, with the
+# port drivers, which the timing model leaves out.
+set ::timing_model 0
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+}
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  write_sdc $views_dir/${top}_$mode.sdc
+  puts "views: $views_dir/${top}_$mode.sdc"
+}
 
 # abstract view
 # the top routes its sample buses through the M7 bands, so the abstract opens
