@@ -80,6 +80,9 @@ all 64 lambda entries have been written since the last ``rst_n`` or BIST,
 and a job slot is free. Slots are allocated in turn as headers arrive and
 are freed when the job's result is staged. Sample beats are taken at most
 every other cycle, because each carries two 64-bit current-block words.
+The header and predictor beats take two cycles each as well, so while a
+slot is free and the refinement is not reading the parameter macro, a job
+of n beats is taken in 2n cycles and the next header can follow at once.
 
 Header beat:
 

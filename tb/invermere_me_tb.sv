@@ -365,6 +365,8 @@ module invermere_me_tb;
         do
           @(posedge clk);
         while (!job_ready && !job_abort);
+        if (job_ready && n == 0)
+          job.header_ns = $realtime;
         if (job_ready && n == beats - 1) begin
           if (!job.expect_given)
             model.refine(job);
@@ -399,6 +401,17 @@ module invermere_me_tb;
     target = jobs_retired + jobs.size();
     send_jobs(jobs);
     wait_results(target, 2000 * jobs.size() + 2000);
+  endtask
+
+  // a stream that the engine keeps up with goes in at one beat every other cycle or faster
+  task automatic check_job_spacing(me_job jobs[$]);
+    int cycles;
+    for (int n = 1; n < jobs.size(); n++) begin
+      cycles = $rtoi((jobs[n].header_ns - jobs[n - 1].header_ns) / period_ns + 0.5);
+      if (cycles > 2 * jobs[n - 1].beat_count())
+        fail($sformatf("%0dx%0d jobs: header taken %0d cycles after the one before, which had %0d beats",
+                       jobs[n].width(), jobs[n].height(), cycles, jobs[n - 1].beat_count()));
+    end
   endtask
 
   // result port and reset checks in clk
@@ -960,6 +973,18 @@ module invermere_me_tb;
       jobs.push_back(job);
     end
     run_jobs(jobs);
+
+    // jobs with an initial vector outside are not refined, so the job port sets the pace
+    for (int size = 0; size < 9; size++) begin
+      jobs.delete();
+      for (int n = 0; n < 4; n++) begin
+        job = random_job(1, size % 3, size / 3, 2, 1);
+        job.mv[n % 2][0] = -4 * job.bx - int'($urandom_range(3, 1));
+        jobs.push_back(job);
+      end
+      run_jobs(jobs);
+      check_job_spacing(jobs);
+    end
   endtask
 
   task automatic run_precision();

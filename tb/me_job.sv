@@ -18,6 +18,7 @@ class me_job;
   logic [63:0] expect_beat0;
   logic [63:0] expect_beat1;
   bit every_candidate_inside;
+  real header_ns;
   bit has_alternative;
   logic [63:0] alternative_beat0;
   logic [63:0] alternative_beat1;
