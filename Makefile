@@ -140,8 +140,10 @@ check-lef: $(views_lef)
 	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-signoff: final check-scan check-bist check-reset check-figures check-lef
-	signoff run signoff/invermere_me.toml
+# signoff_flags=--release runs the same check with the release bars
+signoff_flags ?=
+signoff: final views check-scan check-bist check-reset check-figures check-lef
+	signoff run signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 
 # project checks on the final database
@@ -155,6 +157,8 @@ bist_fault ?= u_win_l1_b2
 bist_fault_mask ?= 040
 reset_cycles ?= 8
 figures_sources ?= $(check_flow)/power_sources.toml
+# the clock figures are read with sign-off's extraction, handed off as the SPEF
+figures_spef ?= $(views_spef)
 
 $(flow_dir)/scan_chains.txt: $(flow_dir)/final.odb
 	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
@@ -189,12 +193,19 @@ check-reset: $(check_cells) $(check_flow)/final.odb
 	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_netlist.log)
 	grep -h '^RESET' $(checks_dir)/reset_rtl.log $(checks_dir)/reset_netlist.log
 
-check-figures: $(check_flow)/final.odb $(figures_sources)
+check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
 	mkdir -p $(checks_dir)
 	FLOW_OUT=$(abspath $(check_flow)) FIGURES_SOURCES=$(abspath $(figures_sources)) FIGURES_REPORTS=$(abspath $(checks_dir)) \
+	  FIGURES_SPEF=$(abspath $(figures_spef)) \
 	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/figures.log) > $(checks_dir)/figures.out 2>&1 \
 	  || { grep -h '^FIGURE\|^  \|rror' $(checks_dir)/figures.out; exit 1; }
 	grep -h '^FIGURE\|^figures' $(checks_dir)/figures.out
+	mkdir -p $(checks_dir)/late
+	tclsh tests/cases/clock_chain_damage.tcl $(figures_spef) $(checks_dir)/late/late_macro_clock.spef
+	! FLOW_OUT=$(abspath $(check_flow)) FIGURES_SOURCES=$(abspath $(figures_sources)) FIGURES_REPORTS=$(abspath $(checks_dir))/late \
+	  FIGURES_SPEF=$(abspath $(checks_dir))/late/late_macro_clock.spef \
+	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/late/figures.log) > $(checks_dir)/late/figures.out 2>&1
+	grep -h '^FIGURE macro_lead_ps.*FAIL' $(checks_dir)/late/figures.out
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
@@ -211,6 +222,6 @@ ci:
 	CHECK_STAGE=place_detail $(call route_stage,flow/check_floorplan.tcl,$(ci_dir)/check_floorplan.log)
 
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(ci_dir) $(checks_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir)
 
 FORCE:

@@ -518,6 +518,77 @@ TAP, scan and reset pins take the south edge east of the list 1 row. The
 clock pin is at the west end of that span, nearest the middle band, where
 the clock tree's root is placed.
 
+Clock tree
+----------
+
+Each clock's register tree is built by the tree builder from its port.
+The macros' clock pins are taken off before the tree is built, and each
+macro is then driven through a chain of its own, so that it is clocked
+ahead of the registers that launch into it and capture from it. The lead
+replaces hold buffers at the macro inputs and gives the macro outputs
+part of the next cycle.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The fakeram views give every input a setup and a hold of 50 ps and the
+outputs a clock-to-output of 218 ps, derated 10% both ways. A macro
+clocked L ahead of its registers gains L on its output paths and loses L
+on its input paths at SS, and gains L on its input hold at FF.
+
+==============================  ===========================================
+path                            slack with a lead L
+==============================  ===========================================
+macro output to register, SS    a + L, a = 36 ps at the tightest macro
+                                (``u_win_l0_b3``)
+register to macro input, SS     b - L, b = 173 ps at the tightest macro
+                                (``u_prm``)
+register to macro input, FF     hold: met for L of 0 and more, with at
+hold                            most a few buffers
+==============================  ===========================================
+
+The figures a and b were measured on the routed block with the macros at
+known leads, at SS with sign-off's extraction (run ``clock_tree``, the
+layout before it). Every macro path keeps at least the block's worst
+register-to-register slack (about 50 ps) for leads from about 15 ps to
+120 ps. The lead is set at
+50 ps, near the low end, so that the macros farthest from the clock port
+can still reach it. A macro must come within 30 to 70 ps of its registers
+at SS, measured on the routed database with sign-off's extraction. At FF
+every stage is faster and the leads are about 0.6 times as large.
+
+Macro clock chains
+~~~~~~~~~~~~~~~~~~
+
+A chain is a row of BUFx12 repeaters about 80 um apart, ending in a
+BUFx12 beside the macro's clock pin. It starts at any buffer of the
+register tree or at the clock port itself, which is the only point early
+enough for the four window macros at the west end. The repeaters follow an
+L from the tap to the macro, or a Z through the middle of the core where
+both Ls would cross a macro row, because a repeater on a macro is moved by
+the legalizer and shifts the arrival. The chain nets are clock nets, so
+that estimates price them as the tree and the router keeps them on the
+clock layers (M4 to M7).
+
+The target of a macro is the mean clock arrival of the registers in its
+fan-in and fan-out, less the lead. Taps and repeater counts are ranked
+with the delay per stage measured on a first chain from the port, and the
+best ten are built, legalized and timed on placement estimates. The
+targets are taken again before the second round, because each chain loads
+the tree where it taps and delays the registers below it.
+
+Scan clock balance and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_ring`` drives 146 registers and its tree is shallower than
+``clk``'s, while the two shift in phase. Buffers are added at its root
+until its registers' mean arrival is nearest that of ``clk``.
+
+Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67) as well
+as buffers, aiming for 8 ps of margin. Most hold repair is on scan paths
+in shift, between neighbouring flops of a chain on different leaves of
+the tree.
+
 RTL freeze
 ----------
 

@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 propagate_clocks [lindex $modes 0]
 estimate_parasitics -placement
 
@@ -28,11 +29,6 @@ proc clock_arrival {iterm} {
   set name [[$iterm getMTerm] getName]
   set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == $name"]
   return [get_property $pin arrival_max_rise]
-}
-
-proc distance {iterm x y} {
-  lassign [$iterm getAvgXY] ok px py
-  return [expr {abs($px - $x) + abs($py - $y)}]
 }
 
 # clock buffer outputs by branch
@@ -44,29 +40,33 @@ foreach net [$block getNets] {
   }
 }
 
-proc branch_mean_arrival {branch} {
-  global tree_drivers branch_means
-  if {![info exists branch_means($branch)]} {
-    set arrivals {}
-    foreach driver [dict get $tree_drivers $branch] {
-      foreach iterm [[$driver getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getIoType] eq "INPUT"} {
-          lappend arrivals [clock_arrival $iterm]
-        }
-      }
+# mean clock arrival of the registers that launch into a macro and capture
+# from it
+proc neighbour_arrival {inst} {
+  set cell [get_cells [$inst getName]]
+  set arrivals {}
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set registers [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+    [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+  foreach register $registers {
+    set pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $pin]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
-    set branch_means($branch) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
-  return $branch_means($branch)
+  if {![llength $arrivals]} {
+    error "cts: no register around [$inst getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# the target is the mean arrival of the registers sharing a net with the
-# macro, less the lead. a repeater every segment is needed because one
-# unbuffered wire across the die costs over 200 ps.
+# New clock nets are typed as clock, so that estimates price them as the
+# tree and the router keeps them on the clock layers. Untyped, the chains
+# were priced as short signal wires and came out 26 to 51 ps earlier once
+# routed.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set segment 60.0
-set stage_delay 45.0
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 
 proc new_clock_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -74,6 +74,7 @@ proc new_clock_buffer {master name x y} {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       $iterm connect $net
@@ -85,38 +86,12 @@ proc new_clock_buffer {master name x y} {
 set macro_targets {}
 foreach entry $macro_clocks {
   lassign $entry inst branch
-  set pin [pin_of $inst clk]
-  lassign [$pin getAvgXY] ok x y
-  set arrivals {}
-  set taps [dict create]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set clock_pin [pin_of [$other getInst] CLK]
-      if {$clock_pin eq "" || [$other getInst] eq $inst || [$clock_pin getNet] eq "NULL"} {
-        continue
-      }
-      lappend arrivals [clock_arrival $clock_pin]
-      lassign [net_driver [$clock_pin getNet]] kind driver
-      for {set level 0} {$level < 6 && $kind eq "pin" && [is_buffer [$driver getInst]]} {incr level} {
-        dict set taps $driver 1
-        lassign [net_driver [[single_input [$driver getInst]] getNet]] kind driver
-      }
-    }
-  }
   if {![dict exists $tree_drivers $branch]} {
     error "cts: no tree on [join $branch /] for [$inst getName]"
   }
-  if {[llength $arrivals]} {
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
-    set candidates [lsort -unique [concat [dict keys $taps] [dict get $tree_drivers $branch]]]
-  } else {
-    set target [expr {[branch_mean_arrival $branch] - $macro_clock_lead}]
-    set candidates [dict get $tree_drivers $branch]
-  }
+  set pin [pin_of $inst clk]
+  lassign [$pin getAvgXY] ok x y
+  set target [expr {[neighbour_arrival $inst] - $macro_clock_lead}]
   set name "macro_clock_[string map {. _ / _} [$inst getName]]"
   set box [$inst getBBox]
   if {$x < ([$box xMin] + [$box xMax]) / 2} {
@@ -126,19 +101,126 @@ foreach entry $macro_clocks {
   }
   lassign [new_clock_buffer $buffer_master $name $buffer_x $y] buffer net
   $pin connect $net
-  lappend macro_targets [list $pin $buffer $target $candidates $name]
+  lappend macro_targets [list $pin $buffer $target [dict get $tree_drivers $branch] $name $inst]
 }
 
-proc chain_length {driver buffer} {
-  global dbu segment
-  lassign [$driver getAvgXY] ok x0 y0
+# taps: every buffer of the macro's tree and the clock port itself, which
+# is the earliest point for the macros farthest from the root
+proc tap_of_driver {driver} {
+  lassign [$driver getAvgXY] ok x y
+  return [list [$driver getNet] $x $y [clock_arrival $driver] [[$driver getInst] getName]]
+}
+
+proc tap_of_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [$bterm getBBox]
+  set net [$bterm getNet]
+  set sink [lindex [$net getITerms] 0]
+  return [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [clock_arrival $sink] "port $name"]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {round(($macro_halo + 1) * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc over_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain runs as an L, or as a Z through the middle of the core or along
+# the inner edge of the macro's row where both Ls cross a macro row.
+# Repeaters that land on a macro are moved by the legalizer and scatter the
+# arrival. Of the paths that cross no macro, the one whose last leg is
+# shortest is taken, which keeps the chains out of the crowded region
+# between the fill ports and the first channels.
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_edges [dict create]
+foreach entry $macro_targets {
+  lassign $entry pin buffer target drivers name inst
+  set box [$inst getBBox]
+  set clearance [expr {round(($macro_halo + 4) * $dbu)}]
+  if {([$box yMin] + [$box yMax]) / 2 > $middle_y} {
+    dict set row_edges $buffer [expr {[$box yMin] - $clearance}]
+  } else {
+    dict set row_edges $buffer [expr {[$box yMax] + $clearance}]
+  }
+}
+
+proc chain_path {tap buffer} {
+  global middle_y dbu row_edges
+  lassign $tap net x0 y0
   lassign [$buffer getLocation] x1 y1
-  set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  return [expr {int($span / $segment)}]
+  set edge_y [dict get $row_edges $buffer]
+  set best {}
+  foreach path [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1] \
+                     [list $x0 $y0 $x0 $middle_y $x1 $middle_y $x1 $y1] \
+                     [list $x0 $y0 $x0 $edge_y $x1 $edge_y $x1 $y1]] {
+    set length 0
+    set blocked 0
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+      set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      set samples [expr {max(1, int($leg / (2 * $dbu)))}]
+      for {set index 0} {$index < $samples} {incr index} {
+        set fraction [expr {double($index) / $samples}]
+        incr blocked [over_macro [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+      }
+      incr length $leg
+    }
+    set last [expr {abs([lindex $path end] - [lindex $path end-2]) + abs([lindex $path end-1] - [lindex $path end-3])}]
+    set score [list $blocked $length $last]
+    if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+        ([lindex $score 0] == [lindex $best_score 0] && $length < [lindex $best_score 1]) ||
+        ([lindex $score 0] == [lindex $best_score 0] && $length == [lindex $best_score 1] && $last < [lindex $best_score 2])} {
+      set best $path
+      set best_score $score
+    }
+  }
+  return [list $best [lindex $best_score 1]]
 }
 
-# repeaters spaced along an L from the tapped driver to the macro's buffer
-proc build_chain {name driver buffer} {
+proc span {tap buffer} {
+  global dbu
+  return [expr {[lindex [chain_path $tap $buffer] 1] / double($dbu)}]
+}
+
+# repeater sites at even steps along the path
+proc chain_sites {tap buffer count} {
+  lassign [chain_path $tap $buffer] path length
+  set sites {}
+  for {set index 0} {$index < $count} {incr index} {
+    set remaining [expr {$length * $index / double($count)}]
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+      if {$xb eq ""} {
+        break
+      }
+      set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      if {$remaining <= $leg} {
+        set fraction [expr {$leg > 0 ? $remaining / double($leg) : 0.0}]
+        lappend sites [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+        break
+      }
+      set remaining [expr {$remaining - $leg}]
+    }
+  }
+  return $sites
+}
+
+proc build_chain {name tap buffer count} {
   global buffer_master chains
   if {[info exists chains($name)]} {
     foreach inst [lindex $chains($name) 0] {
@@ -148,28 +230,17 @@ proc build_chain {name driver buffer} {
       odb::dbNet_destroy $net
     }
   }
-  lassign [$driver getAvgXY] ok x0 y0
-  lassign [$buffer getLocation] x1 y1
-  set count [chain_length $driver $buffer]
-  set horizontal [expr {abs($x1 - $x0)}]
-  set span [expr {$horizontal + abs($y1 - $y0)}]
   set insts {}
   set nets {}
-  set source [$driver getNet]
-  for {set index 0} {$index < $count} {incr index} {
-    set along [expr {$span * $index / double($count)}]
-    if {$along <= $horizontal} {
-      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $horizontal)}]
-    }
-    lassign [new_clock_buffer $buffer_master ${name}_chain$index $x $y] repeater net
+  set source [lindex $tap 0]
+  set index 0
+  foreach site [chain_sites $tap $buffer $count] {
+    lassign [new_clock_buffer $buffer_master ${name}_chain$index {*}$site] repeater net
     [single_input $repeater] connect $source
     lappend insts $repeater
     lappend nets $net
     set source $net
+    incr index
   }
   set input [single_input $buffer]
   if {[$input getNet] ne "NULL"} {
@@ -179,28 +250,62 @@ proc build_chain {name driver buffer} {
   set chains($name) [list $insts $nets]
 }
 
+# each trial is legalized before it is measured, because a repeater pushed
+# off a macro by the legalizer moves its arrival by tens of ps
+set_placement_padding -global -left $cell_padding -right $cell_padding
+proc measure_trial {pin} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [clock_arrival $pin]
+}
+
 # tap choice by measured arrival
-set trials 8
+# A first chain from the clock port gives the macro's own delay per stage.
+# Taps and repeater counts are then ranked by that figure, and the best few
+# are built and measured.
+set trials 10
+set port_tap [tap_of_port [lindex $scan_clocks 0]]
+foreach entry $macro_targets {
+  lassign $entry pin buffer target drivers name
+  set count [expr {int([span $port_tap $buffer] / $macro_clock_segment)}]
+  build_chain $name $port_tap $buffer $count
+  set stage_delays($name) [expr {([measure_trial $pin] - [lindex $port_tap 3]) / ($count + 1)}]
+}
+
+# Each chain loads the tree where it taps, which delays the registers
+# below, so the targets are taken again from the registers in each round.
 foreach round {1 2} {
   foreach entry $macro_targets {
-    lassign $entry pin buffer target candidates name
+    lassign $entry pin buffer target drivers name inst
+    estimate_parasitics -placement
+    set target [expr {[neighbour_arrival $inst] - $macro_clock_lead}]
+    set taps [list [tap_of_port [lindex $scan_clocks 0]]]
+    foreach driver $drivers {
+      lappend taps [tap_of_driver $driver]
+    }
     set ranked {}
-    foreach driver $candidates {
-      set estimate [expr {[clock_arrival $driver] + $stage_delay * ([chain_length $driver $buffer] + 1)}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $driver]
+    foreach tap $taps {
+      set base [expr {int([span $tap $buffer] / $macro_clock_segment)}]
+      foreach count [list $base [expr {$base + 1}] [expr {$base + 2}]] {
+        set estimate [expr {[lindex $tap 3] + $stage_delays($name) * ($count + 1)}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $tap $count]
+      }
     }
     set best {}
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
-      set driver [lindex $candidate 1]
-      build_chain $name $driver $buffer
-      estimate_parasitics -placement
-      set miss [expr {abs([clock_arrival $pin] - $target)}]
+      lassign $candidate estimate_miss tap count
+      build_chain $name $tap $buffer $count
+      set arrival [measure_trial $pin]
+      set miss [expr {abs($arrival - $target)}]
+      puts [format "cts: round %d %s from %s through %d repeaters, estimate %+.1f ps, measured %+.1f ps" \
+        $round [[$pin getInst] getName] [lindex $tap 4] $count $estimate_miss [expr {$arrival - $target}]]
       if {$best eq "" || $miss < $best_miss} {
-        set best $driver
+        set best [list $tap $count]
         set best_miss $miss
       }
     }
-    build_chain $name $best $buffer
+    build_chain $name [lindex $best 0] $buffer [lindex $best 1]
+    set tapped($name) [lindex $best 0 4]
   }
 }
 global_connect
@@ -238,7 +343,8 @@ foreach clock [lrange $scan_clocks 1 end] {
   set port [$block findBTerm $clock]
   set box [$port getBBox]
   set added 0
-  while {$added < 24 && $reference - [mean_arrival $pins] > 10.0} {
+  set gap [expr {$reference - [mean_arrival $pins]}]
+  while {$added < 24 && $gap > 0} {
     set root_net [$port getNet]
     lassign [new_clock_buffer $delay_master "${clock}_balance_$added" \
       [$box xMin] [expr {[$box yMax] + 2 * $dbu}]] delay net
@@ -248,6 +354,22 @@ foreach clock [lrange $scan_clocks 1 end] {
     }
     [single_input $delay] connect $root_net
     estimate_parasitics -placement
+    set next_gap [expr {$reference - [mean_arrival $pins]}]
+    if {abs($next_gap) > abs($gap)} {
+      # the last buffer overshoots, so it comes out again
+      set loads [$net getITerms]
+      foreach iterm $loads {
+        if {[$iterm getInst] ne $delay} {
+          $iterm disconnect
+          $iterm connect $root_net
+        }
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set gap $next_gap
     incr added
   }
   puts [format "cts: %s behind %s by %.1f ps after %d balance buffers" $clock \
@@ -262,11 +384,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 foreach entry $macro_targets {
-  lassign $entry pin buffer target candidates name
-  set first [lindex [concat [lindex $chains($name) 0] $buffer] 0]
-  puts [format "cts: %s clock at %.1f ps, target %.1f ps, tapped at %s through %d repeaters" \
-    [[$pin getInst] getName] [clock_arrival $pin] $target \
-    [[[lindex [net_driver [[single_input $first] getNet]] 1] getInst] getName] [llength [lindex $chains($name) 0]]]
+  lassign $entry pin buffer target candidates name inst
+  set target [expr {[neighbour_arrival $inst] - $macro_clock_lead}]
+  puts [format "cts: %s clock at %.1f ps, target %.1f ps, miss %+.1f ps, tapped at %s through %d repeaters" \
+    [[$pin getInst] getName] [clock_arrival $pin] $target [expr {[clock_arrival $pin] - $target}] \
+    $tapped($name) [llength [lindex $chains($name) 0]]]
 }
 report_clock_skew
 report_worst_slack -max

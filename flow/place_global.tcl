@@ -35,6 +35,18 @@ foreach list {0 1} {
   }
 }
 
+# fill corridor
+# The shared window write bus leaves its drivers beside the fill unit and
+# runs south to the first channel of the list 1 row along the east side of
+# M7 band 0, where global routing overflowed. Cells along that run are
+# thinned like the mouths.
+set band_period [expr {[[$block getCoreArea] dx] / double($dbu) / $band_count}]
+set corridor_left [expr {$core_margin + $band_period * (0.5 + $band_share / 2)}]
+set south_top [expr {[[dict get $window_boxes 10] yMax] / double($dbu) + $mouth_depth}]
+set north_bottom [expr {[[dict get $window_boxes 00] yMin] / double($dbu) - $mouth_depth}]
+lappend mouths [create_blockage -region [list $corridor_left $south_top \
+  [expr {$corridor_left + $corridor_width}] $north_bottom] -max_density $mouth_density]
+
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 

@@ -6,7 +6,9 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $hold_cells
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

@@ -1,5 +1,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# detailed routing starts only from a global route without overflow
+set report $out_dir/congestion_repair.rpt
+if {[file exists $report]} {
+  set channel [open $report]
+  set overflowed [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$overflowed} {
+    error "route_detail: the global route after repair has $overflowed overflowed gcell edges"
+  }
+}
+
 open_stage route_global 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -8,6 +8,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # common figure.
 set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 
+# reports of an earlier run would read as overflow of this one
+file delete $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -18,7 +20,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 

@@ -86,16 +86,26 @@ set place_density 0.62
 set cell_padding 1
 set mouth_depth 25.0
 set mouth_density 40
+set corridor_width 12.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# leaf clusters of at most 20 um keep the leaf wires short, whose routing
+# spread the register arrivals to 26 ps with the default clusters
+set clock_cluster_diameter 20.0
 set clock_wire_layer M5
 set macro_clock_lead 50.0
+set macro_lead_window {30.0 70.0}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_segment 80.0
 
 # timing repair
 set setup_margin 0.0
-set hold_margin 6.0
+set hold_margin 8.0
+# the kit's delay cells are barred with the other thin cells, and are freed
+# for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_fanout 24
 set slvt_share_limit 0.32
 

@@ -5,8 +5,10 @@ set stage [env_or FIGURES_STAGE final]
 set sources_file [env_or FIGURES_SOURCES $out_dir/power_sources.toml]
 set report_dir [env_or FIGURES_REPORTS $out_dir]
 
+# one corner loaded, so that the clock figures are the slow corner's own
+set corners ss
 open_stage $stage 1 func
-read_spef $out_dir/$stage.spef
+read_spef [env_or FIGURES_SPEF $out_dir/$stage.spef]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -121,6 +123,51 @@ foreach inst [$block getInsts] {
   }
 }
 figure hold_buffers $hold_buffers none record
+
+# register arrival spread by domain
+foreach clock {clk clk_ring tck} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -edge_triggered] -filter "name == CLK"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals]} {
+    figure register_spread_${clock}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]] none record
+  } else {
+    figure register_spread_${clock}_ps unread none 0
+  }
+}
+
+# macro clock lead over the registers that launch into the macro and
+# capture from it
+set leads {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set registers [concat \
+    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells -flat] \
+    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells -flat]]
+  set arrivals {}
+  foreach register $registers {
+    set pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $pin]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    figure macro_lead_[$inst getName] unread none 0
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  lappend leads [expr {$mean - [get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise]}]
+}
+if {[llength $leads]} {
+  set earliest [tcl::mathfunc::min {*}$leads]
+  set latest [tcl::mathfunc::max {*}$leads]
+  figure macro_lead_ps [format "%.1f-%.1f" $earliest $latest] "$macro_lead_window" \
+    [expr {$earliest >= [lindex $macro_lead_window 0] && $latest <= [lindex $macro_lead_window 1]}]
+}
 
 # bump sources for the IR analysis
 proc m9_boxes {net} {
