@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
     lappend sides [expr {[llength $values] ? [mean $values] : "nan"}] [llength $values]
   }
   lassign $sides fanin fanin_count fanout fanout_count
-  set lead [expr {$fanin - $macro_arrival}]
+  set neighbours [expr {($fanin * $fanin_count + $fanout * $fanout_count) / double($fanin_count + $fanout_count)}]
+  set lead [expr {$neighbours - $macro_arrival}]
   lappend leads $lead
   set in_setup [worst -to $inputs -path_delay max]
   set out_setup [worst -from $outputs -path_delay max]
