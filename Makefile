@@ -41,7 +41,7 @@ synth: $(netlist)
 
 # layout stages
 stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \
-          route_global route_detail final
+          route_global route_detail eco final
 previous_floorplan := $(synth_dir)/inputs
 previous_pdn := $(flow_dir)/floorplan
 previous_scan_swap := $(flow_dir)/pdn
@@ -52,7 +52,8 @@ previous_cts := $(flow_dir)/place_detail
 previous_repair := $(flow_dir)/cts
 previous_route_global := $(flow_dir)/repair
 previous_route_detail := $(flow_dir)/route_global
-previous_final := $(flow_dir)/route_detail
+previous_eco := $(flow_dir)/route_detail
+previous_final := $(flow_dir)/eco
 stage_includes := flow/settings.tcl flow/scan_trace.tcl
 
 $(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage route_detail 1
+open_stage eco 1
 
 filler_placement $fill_cells
 global_connect

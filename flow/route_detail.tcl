@@ -20,3 +20,8 @@ detailed_route -output_drc $out_dir/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 save_stage route_detail 1
+
+# parasitics for the hold repair of the next stage, extracted after the
+# database is saved because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/route_detail.spef

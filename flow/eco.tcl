@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# hold repair on the routed block
+# The repair on global routes keeps a hold margin on estimated wires, and
+# some ends lose it once the wires are drawn. Here the routed block is
+# timed with its extracted parasitics, the ends short of the margin get
+# delay cells, and only the nets that changed are routed again.
+open_stage route_detail 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the extraction is read after the incremental route begins, which would
+# otherwise time the block on its global routes
+global_route -start_incremental
+read_spef $out_dir/route_detail.spef
+report_worst_slack -min
+report_tns -min
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 5
+set_dont_use $hold_cells
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+save_stage eco 1
