@@ -160,6 +160,19 @@ LAMBDA entries (ring addresses 0x100 to 0x13F) have been written again. A
 table partly written before BIST counts as not loaded. The window is free
 after BIST and must be filled before the first job.
 
+Timing
+------
+
+BIST runs at the core clock and is timed in its own mode, whose
+constraints are handed off as ``invermere_me_mbist.sdc``. The Liberty
+models cover the functional mode only, so the chip must time BIST with
+the netlist, the SPEF and that SDC. BIST's write and read paths end or
+start at a macro, whose views are typical only and derated 10%, so their
+slack is an estimate. The sequence above, the cycle count and the fail bits were
+simulated on the routed netlist, with every macro sound and with a fault
+in ``u_win_l1_b2`` (fail bits 000001000000), in the release run
+(``release_1_0``).
+
 Test mode
 ---------
 

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was later raised by
-reading the plan and the requirements. Each row gives the failing case,
+The plan was reviewed before design work from the requirements and the
+plan alone, and a second set of cases was later raised from the same two
+documents. Each row gives the failing case,
 its severity, the fix taken (or the reason for none) and the bench run or
 flow run that covers it. Bench runs are named by their plusargs.
 

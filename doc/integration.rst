@@ -115,6 +115,11 @@ The chip supplies ``clk`` (943 ps), ``clk_ring`` (4 ns) and ``tck``
 are asserted. In shift the tester drives ``clk`` and ``clk_ring`` at
 100 MHz in phase. The clock pin ``clk`` is on the south edge at x = 191.7
 um, nearest the root of the block's tree. The block has no clock gates.
+The clock chains of ``u_win_l0_b0`` and ``u_win_l0_b1`` start at the port
+beside the root buffer, so the pin drives three BUFx12 inputs. In the
+release run (``release_1_0``) the ``clk`` registers are clocked 284 to
+301 ps after the pin at SS and 162 to 185 ps at FF, and each macro 38 to
+60 ps (SS) ahead of its registers.
 
 ``rst_n`` and ``rst_ring_n`` are asynchronous, active low, and must be held
 for at least 8 cycles of their own clock. Each is synchronized inside the
