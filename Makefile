@@ -18,7 +18,9 @@ export FLOW_NETLIST := $(abspath $(netlist))
 export FLOW_SDC := $(abspath constraints/func.sdc)
 export FLOW_OUT := $(abspath $(flow_dir))
 
-.PHONY: all synth floorplan place cts route final views signoff check-scan check-bist check-reset check-figures check-lef ci clean FORCE
+PYTHON_EXE ?= python3
+
+.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef ci clean FORCE
 all: final
 
 # content stamps
@@ -95,6 +97,10 @@ $(gds): $(flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(flow_dir)/gds.log 2>&1
 
 final: $(gds)
+
+# layout picture for the README
+picture: $(gds) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(gds) runs/layout_small.png
 
 # hand-off views
 # Each corner's timing model is written in a session of its own. The SS session
