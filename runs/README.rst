@@ -72,15 +72,51 @@ of each run that decided something is beside this table.
      - 0
      - 53.0%
 
+   * - `release_candidate`_
+     - three lanes, 83,193 cells
+     - 276 x 199.8
+     - GDS, sign-off
+     - +29.3
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 52.6%
+   * - `release_1_0`_
+     - three lanes, 83,193 cells
+     - 276 x 199.8
+     - GDS, views, sign-off
+     - +29.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 52.6%
+
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
 .. _three_lanes_276: three_lanes_276.rst
 .. _overflow: overflow.rst
 .. _final: final.rst
+.. _release_candidate: hold_eco.rst
+.. _release_1_0: release_1_0.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
-``signoff run --record``.
+``signoff run --record``. The release run gave SIGNOFF PASS with setup
++41.7 ps at SS and hold +5.9 ps (``release_1_0.rst``,
+``signoff_release.txt``).
+
+The closure runs between them (the clock tree, the global route overflow,
+the hold ECO and the paths that limit the clock) are recorded in
+`clock_tree`_, `global_route_overflow`_, `hold_eco`_, `worst_paths`_ and
+`netlist_checks`_.
+
+.. _clock_tree: clock_tree.rst
+.. _global_route_overflow: global_route_overflow.rst
+.. _hold_eco: hold_eco.rst
+.. _worst_paths: worst_paths.rst
+.. _netlist_checks: netlist_checks.rst
 
 The synthesis runs that set the lane count are in `trial_synthesis`_.
 
