@@ -5,6 +5,7 @@
     "rtl/sram_128x64.sv",
     "rtl/sram_256x64.sv",
     "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_stage.sv",
     "rtl/prm_arbiter.sv",
