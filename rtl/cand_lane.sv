@@ -1,6 +1,7 @@
 module cand_lane (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             take,
   input  logic             open,
   input  logic             narrow,
@@ -63,6 +64,12 @@ module cand_lane (
   logic [3:0][11:0] quad_sum;
   logic [19:0]      sad_base;
 
+  logic             blend_clk;
+  logic             prediction_clk;
+  logic             magnitude_clk;
+  logic             quad_sum_clk;
+  logic             sad_clk;
+
   // control pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,22 +102,32 @@ module cand_lane (
   end
 
   // horizontal interpolation
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      for (int c = 0; c < 16; c++) begin
-        top_blend[c] <= blend_across(top_samples[c], top_samples[c + 1], select_phase_x);
-        bottom_blend[c] <= blend_across(bottom_samples[c], bottom_samples[c + 1], select_phase_x);
-      end
-      blend_phase_y <= select_phase_y;
+  clock_gate u_gate_blend (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(blend_clk)
+  );
+
+  always_ff @(posedge blend_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      top_blend[c] <= blend_across(top_samples[c], top_samples[c + 1], select_phase_x);
+      bottom_blend[c] <= blend_across(bottom_samples[c], bottom_samples[c + 1], select_phase_x);
     end
+    blend_phase_y <= select_phase_y;
   end
 
   // vertical interpolation
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      for (int c = 0; c < 16; c++) begin
-        prediction[c] <= blend_down(top_blend[c], bottom_blend[c], blend_phase_y);
-      end
+  clock_gate u_gate_prediction (
+    .clk(clk),
+    .enable(stage_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(prediction_clk)
+  );
+
+  always_ff @(posedge prediction_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      prediction[c] <= blend_down(top_blend[c], bottom_blend[c], blend_phase_y);
     end
   end
 
@@ -121,26 +138,36 @@ module cand_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      for (int c = 0; c < 16; c++) begin
-        if (narrow && c >= 8) begin
-          magnitude[c] <= '0;
-          negative[c] <= 1'b0;
-        end else begin
-          magnitude[c] <= difference[c][9:0] ^ {10{difference[c][10]}};
-          negative[c] <= difference[c][10];
-        end
+  clock_gate u_gate_magnitude (
+    .clk(clk),
+    .enable(stage_valid[3]),
+    .test_enable(scan_en),
+    .gated_clk(magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (narrow && c >= 8) begin
+        magnitude[c] <= '0;
+        negative[c] <= 1'b0;
+      end else begin
+        magnitude[c] <= difference[c][9:0] ^ {10{difference[c][10]}};
+        negative[c] <= difference[c][10];
       end
     end
   end
 
   // adder tree
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      for (int i = 0; i < 4; i++) begin
-        quad_sum[i] <= 12'(magnitude[4 * i]) + 12'(magnitude[4 * i + 1]) + 12'(magnitude[4 * i + 2]) + 12'(magnitude[4 * i + 3]) + 12'(negative[4 * i]) + 12'(negative[4 * i + 1]) + 12'(negative[4 * i + 2]) + 12'(negative[4 * i + 3]);
-      end
+  clock_gate u_gate_quad_sum (
+    .clk(clk),
+    .enable(stage_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk(quad_sum_clk)
+  );
+
+  always_ff @(posedge quad_sum_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      quad_sum[i] <= 12'(magnitude[4 * i]) + 12'(magnitude[4 * i + 1]) + 12'(magnitude[4 * i + 2]) + 12'(magnitude[4 * i + 3]) + 12'(negative[4 * i]) + 12'(negative[4 * i + 1]) + 12'(negative[4 * i + 2]) + 12'(negative[4 * i + 3]);
     end
   end
 
@@ -149,10 +176,15 @@ module cand_lane (
   // step with a skipped pass needs to report within ten cycles of its last window read
   assign sad_base = stage_open[5] ? 20'd0 : sad;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      sad <= sad_base + 20'(quad_sum[0]) + 20'(quad_sum[1]) + 20'(quad_sum[2]) + 20'(quad_sum[3]);
-    end
+  clock_gate u_gate_sad (
+    .clk(clk),
+    .enable(stage_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk(sad_clk)
+  );
+
+  always_ff @(posedge sad_clk) begin
+    sad <= sad_base + 20'(quad_sum[0]) + 20'(quad_sum[1]) + 20'(quad_sum[2]) + 20'(quad_sum[3]);
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module row_aligner #(parameter int LANES = 4) (
   input  logic clk, input logic rst,
+  input  logic scan_en,
   input  logic        step_start, step_list,
   input  logic [10:0] step_qx, input logic [9:0] step_qy,
   input  logic [2:0]  step_prec,
@@ -279,6 +280,12 @@ module row_aligner #(parameter int LANES = 4) (
   logic               skip_valid;
   logic [1:0]         skip_pass;
 
+  logic               command_clk;
+  logic               variants_clk;
+  logic               plan_clk;
+  logic               slots_clk;
+  logic               target_clk;
+
   // block geometry
   always_comb begin
     case (command_wcode)
@@ -322,15 +329,20 @@ module row_aligner #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      command_list <= step_list;
-      command_qx <= step_qx;
-      command_qy <= step_qy;
-      command_prec <= (step_prec > 3'd4) ? 3'd4 : step_prec;
-      command_wcode <= step_wcode;
-      command_hcode <= step_hcode;
-    end
+  clock_gate u_gate_command (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_list <= step_list;
+    command_qx <= step_qx;
+    command_qy <= step_qy;
+    command_prec <= (step_prec > 3'd4) ? 3'd4 : step_prec;
+    command_wcode <= step_wcode;
+    command_hcode <= step_hcode;
   end
 
   // candidate positions
@@ -347,24 +359,29 @@ module row_aligner #(parameter int LANES = 4) (
 
   assign column_offset = {right_offset, 4'd4, {1'b0, left_offset}};
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP_VARIANTS) begin
-      left_offset <= 3'(integer_x[0] - crop_base);
-      right_offset <= 4'(integer_x[2] - crop_base);
-      for (int i = 0; i < 3; i++) begin
-        column_phase[i] <= quarter_x[i][1:0];
-        column_inside[i] <= integer_x[i] >= 0 && integer_x[i] + block_width_signed <= 10'sd127;
-        row_start[i] <= 8'(integer_y[i]);
-        row_phase[i] <= quarter_y[i][1:0];
-        row_inside[i] <= integer_y[i] >= 0 && integer_y[i] + 10'(block_height_signed) <= 10'sd63;
-      end
-      segment_rotate <= crop_base[4:0];
-      segment_base <= 3'(crop_base >>> 5);
-      segment_count <= 2'(((7'(crop_base[4:0]) + 7'(block_width) + 7'd8) >> 5) + 7'd1);
-      // segments go in descending order when the last one lies past column 127,
-      // so a skipped segment never takes the last read slot of a row.
-      segment_descend <= 4'(crop_base >>> 5) + 4'(((7'(crop_base[4:0]) + 7'(block_width) + 7'd8) >> 5)) > 4'sd3;
+  clock_gate u_gate_variants (
+    .clk(clk),
+    .enable(state == SETUP_VARIANTS),
+    .test_enable(scan_en),
+    .gated_clk(variants_clk)
+  );
+
+  always_ff @(posedge variants_clk) begin
+    left_offset <= 3'(integer_x[0] - crop_base);
+    right_offset <= 4'(integer_x[2] - crop_base);
+    for (int i = 0; i < 3; i++) begin
+      column_phase[i] <= quarter_x[i][1:0];
+      column_inside[i] <= integer_x[i] >= 0 && integer_x[i] + block_width_signed <= 10'sd127;
+      row_start[i] <= 8'(integer_y[i]);
+      row_phase[i] <= quarter_y[i][1:0];
+      row_inside[i] <= integer_y[i] >= 0 && integer_y[i] + 10'(block_height_signed) <= 10'sd63;
     end
+    segment_rotate <= crop_base[4:0];
+    segment_base <= 3'(crop_base >>> 5);
+    segment_count <= 2'(((7'(crop_base[4:0]) + 7'(block_width) + 7'd8) >> 5) + 7'd1);
+    // segments go in descending order when the last one lies past column 127,
+    // so a skipped segment never takes the last read slot of a row.
+    segment_descend <= 4'(crop_base >>> 5) + 4'(((7'(crop_base[4:0]) + 7'(block_width) + 7'd8) >> 5)) > 4'sd3;
   end
 
   // pass plan
@@ -394,48 +411,58 @@ module row_aligner #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP_PASSES) begin
-      for (int p = 0; p < Passes; p++) begin
-        pass_top[p] <= plan_top[p];
-        pass_bottom[p] <= plan_bottom[p];
-        if (p % 2 == 1) begin
-          pass_need_top[p] <= plan_top[p] + block_height_signed - 8'sd1;
-          pass_need_bottom[p] <= plan_bottom[p];
-        end else begin
-          pass_need_top[p] <= plan_top[p];
-          pass_need_bottom[p] <= plan_high[p] + 8'sd1;
-        end
-        if (p % 2 == 1) begin
-          pass_fetch_end[p] <= plan_top[p];
-        end else if (p + 1 < Passes && plan_later[p]) begin
-          pass_fetch_end[p] <= plan_bottom[p + 1];
-        end else begin
-          pass_fetch_end[p] <= plan_bottom[p];
-        end
-      end
-      for (int n = 0; n < 8; n++) begin
-        candidate_inside[n] <= column_inside[column_index(n)] && row_inside[row_index(n)];
-      end
-      // the first lane cycle waits for rows down to the second pass's high row, which
-      // gives the lead of three rows that the turn into the upward pass needs at index 4
-      if (Passes > 1 && plan_later[0] && plan_high[Passes > 1 ? 1 : 0] > plan_high[0] + 8'sd1) begin
-        start_bottom <= plan_high[Passes > 1 ? 1 : 0];
+  clock_gate u_gate_plan (
+    .clk(clk),
+    .enable(state == SETUP_PASSES),
+    .test_enable(scan_en),
+    .gated_clk(plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    for (int p = 0; p < Passes; p++) begin
+      pass_top[p] <= plan_top[p];
+      pass_bottom[p] <= plan_bottom[p];
+      if (p % 2 == 1) begin
+        pass_need_top[p] <= plan_top[p] + block_height_signed - 8'sd1;
+        pass_need_bottom[p] <= plan_bottom[p];
       end else begin
-        start_bottom <= plan_high[0] + 8'sd1;
+        pass_need_top[p] <= plan_top[p];
+        pass_need_bottom[p] <= plan_high[p] + 8'sd1;
       end
-      last_pass <= plan_last;
+      if (p % 2 == 1) begin
+        pass_fetch_end[p] <= plan_top[p];
+      end else if (p + 1 < Passes && plan_later[p]) begin
+        pass_fetch_end[p] <= plan_bottom[p + 1];
+      end else begin
+        pass_fetch_end[p] <= plan_bottom[p];
+      end
     end
+    for (int n = 0; n < 8; n++) begin
+      candidate_inside[n] <= column_inside[column_index(n)] && row_inside[row_index(n)];
+    end
+    // the first lane cycle waits for rows down to the second pass's high row, which
+    // gives the lead of three rows that the turn into the upward pass needs at index 4
+    if (Passes > 1 && plan_later[0] && plan_high[Passes > 1 ? 1 : 0] > plan_high[0] + 8'sd1) begin
+      start_bottom <= plan_high[Passes > 1 ? 1 : 0];
+    end else begin
+      start_bottom <= plan_high[0] + 8'sd1;
+    end
+    last_pass <= plan_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP_SLOTS) begin
-      for (int p = 0; p < Passes; p++) begin
-        pass_upper_slot[p] <= row_slot(pass_need_top[p]);
-        pass_lower_slot[p] <= row_slot(pass_need_bottom[p] - 8'sd1);
-      end
-      final_slot <= row_slot(pass_fetch_end[last_pass]);
+  clock_gate u_gate_slots (
+    .clk(clk),
+    .enable(state == SETUP_SLOTS),
+    .test_enable(scan_en),
+    .gated_clk(slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    for (int p = 0; p < Passes; p++) begin
+      pass_upper_slot[p] <= row_slot(pass_need_top[p]);
+      pass_lower_slot[p] <= row_slot(pass_need_bottom[p] - 8'sd1);
     end
+    final_slot <= row_slot(pass_fetch_end[last_pass]);
   end
 
   // next pass of each tracker
@@ -666,14 +693,19 @@ module row_aligner #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < Slots; s++) begin
-      if (write_slot[s]) begin
-        for (int c = 0; c < Columns; c++) begin
-          if (column_match[s % 2][c]) begin
-            line[s][c] <= port_rotated[s % 2][c % 32];
-          end
-        end
+  for (genvar s = 0; s < Slots; s++) begin : g_slot
+    for (genvar c = 0; c < Columns; c++) begin : g_column
+      logic line_clk;
+
+      clock_gate u_gate_line (
+        .clk(clk),
+        .enable(write_slot[s] && column_match[s % 2][c]),
+        .test_enable(scan_en),
+        .gated_clk(line_clk)
+      );
+
+      always_ff @(posedge line_clk) begin
+        line[s][c] <= port_rotated[s % 2][c % 32];
       end
     end
   end
@@ -875,10 +907,18 @@ module row_aligner #(parameter int LANES = 4) (
     if (issue_go) begin
       tgt_raddr <= two_halves ? {issue_row, issue_half} : {1'b0, issue_row};
     end
-    if (target_pending) begin
-      for (int i = 0; i < 16; i++) begin
-        target_word[i] <= tgt_rd[16 * i +: 11];
-      end
+  end
+
+  clock_gate u_gate_target (
+    .clk(clk),
+    .enable(target_pending),
+    .test_enable(scan_en),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      target_word[i] <= tgt_rd[16 * i +: 11];
     end
   end
 
@@ -887,6 +927,7 @@ module row_aligner #(parameter int LANES = 4) (
     cand_lane u_lane (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .take(issue_go),
       .open(issue_first),
       .narrow(narrow),

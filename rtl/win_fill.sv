@@ -2,6 +2,7 @@ module win_fill (
   input  logic         clk,
   input  logic         rst_port,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         win_valid,
   output logic         win_ready,
   input  logic [8:0]   win_addr,
@@ -40,6 +41,9 @@ module win_fill (
   logic                 write_last;
   logic                 ready_next;
 
+  logic                 hold_beat_clk;
+  logic                 fill_word_clk;
+
   // port registers
   always_ff @(posedge clk) begin
     if (rst_port) begin
@@ -76,9 +80,15 @@ module win_fill (
       hold_valid <= hold_valid_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_in & (pop | ~hold_valid))
-      hold_beat <= port_beat;
+  clock_gate u_gate_hold_beat (
+    .clk(clk),
+    .enable(beat_in & (pop | ~hold_valid)),
+    .test_enable(scan_en),
+    .gated_clk(hold_beat_clk)
+  );
+
+  always_ff @(posedge hold_beat_clk) begin
+    hold_beat <= port_beat;
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_in & hold_valid & ~pop));
@@ -122,11 +132,16 @@ module win_fill (
       fill_we <= 8'd0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      fill_addr <= {head_addr[7:4], head_addr[1:0]};
-      fill_wd <= head_beat[255:0];
-    end
+  clock_gate u_gate_fill_word (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(fill_word_clk)
+  );
+
+  always_ff @(posedge fill_word_clk) begin
+    fill_addr <= {head_addr[7:4], head_addr[1:0]};
+    fill_wd <= head_beat[255:0];
   end
 
 endmodule
