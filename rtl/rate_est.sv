@@ -1,5 +1,6 @@
 module rate_est (
   input  logic clk, input logic rst,
+  input  logic        scan_en,
   input  logic        rate_start,
   input  logic [15:0] rate_cx, rate_cy, rate_px, rate_py,
   input  logic [15:0] rate_fx, rate_fy, rate_qx, rate_qy,
@@ -34,20 +35,26 @@ module rate_est (
   logic [15:0] predictor [4];
   logic [2:0]  prec;
   logic [15:0] lambda;
+  logic        command_clk;
 
-  always_ff @(posedge clk) begin
-    if (rate_start) begin
-      vector[0]    <= rate_cx;
-      vector[1]    <= rate_cy;
-      vector[2]    <= rate_fx;
-      vector[3]    <= rate_fy;
-      predictor[0] <= rate_px;
-      predictor[1] <= rate_py;
-      predictor[2] <= rate_qx;
-      predictor[3] <= rate_qy;
-      prec         <= rate_prec;
-      lambda       <= rate_lambda;
-    end
+  clock_gate u_gate_command (
+    .clk(clk),
+    .enable(rate_start),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    vector[0]    <= rate_cx;
+    vector[1]    <= rate_cy;
+    vector[2]    <= rate_fx;
+    vector[3]    <= rate_fy;
+    predictor[0] <= rate_px;
+    predictor[1] <= rate_py;
+    predictor[2] <= rate_qx;
+    predictor[3] <= rate_qy;
+    prec         <= rate_prec;
+    lambda       <= rate_lambda;
   end
 
   // A new command restarts the tokens, so a stale one never sets rate_valid.
@@ -135,32 +142,56 @@ module rate_est (
   end
 
   // write back by raster position
-  logic [1:0] write_column;
   logic [23:0] product [3];
 
   always_comb begin
-    write_column = 2'd0;
-    if (token[8])
-      write_column = 2'd1;
-    if (token[9])
-      write_column = 2'd2;
     for (int row = 0; row < 3; row++)
       product[row] = 24'(product_low[row]) + {product_high[row], 4'b0000};
   end
 
-  always_ff @(posedge clk) begin
-    if (token[7] || token[8] || token[9]) begin
-      for (int row = 0; row < 3; row++) begin
-        int position;
-        position = row * 3 + int'(write_column);
-        if (position < 4)
-          rate_cost[position] <= 22'(product[row][23:4]);
-        else if (position == 4)
-          rate_center_cost <= 22'(product[row][23:4]);
-        else
-          rate_cost[position - 1] <= 22'(product[row][23:4]);
-      end
-    end
+  // Columns are written on tokens 7, 8 and 9, and where tokens overlap the
+  // latest one wins, so each column's enable masks the later tokens.
+  logic left_costs_clk;
+  logic middle_costs_clk;
+  logic right_costs_clk;
+
+  clock_gate u_gate_left_costs (
+    .clk(clk),
+    .enable(token[7] && !token[8] && !token[9]),
+    .test_enable(scan_en),
+    .gated_clk(left_costs_clk)
+  );
+
+  clock_gate u_gate_middle_costs (
+    .clk(clk),
+    .enable(token[8] && !token[9]),
+    .test_enable(scan_en),
+    .gated_clk(middle_costs_clk)
+  );
+
+  clock_gate u_gate_right_costs (
+    .clk(clk),
+    .enable(token[9]),
+    .test_enable(scan_en),
+    .gated_clk(right_costs_clk)
+  );
+
+  always_ff @(posedge left_costs_clk) begin
+    rate_cost[0] <= 22'(product[0][23:4]);
+    rate_cost[3] <= 22'(product[1][23:4]);
+    rate_cost[5] <= 22'(product[2][23:4]);
+  end
+
+  always_ff @(posedge middle_costs_clk) begin
+    rate_cost[1]     <= 22'(product[0][23:4]);
+    rate_center_cost <= 22'(product[1][23:4]);
+    rate_cost[6]     <= 22'(product[2][23:4]);
+  end
+
+  always_ff @(posedge right_costs_clk) begin
+    rate_cost[2] <= 22'(product[0][23:4]);
+    rate_cost[4] <= 22'(product[1][23:4]);
+    rate_cost[7] <= 22'(product[2][23:4]);
   end
 
   always_ff @(posedge clk) begin

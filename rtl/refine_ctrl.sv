@@ -1,6 +1,7 @@
 module refine_ctrl #(parameter int LANES = 4) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        job_avail,
   output logic        job_take,
   input  logic        job_slot,
@@ -237,11 +238,21 @@ module refine_ctrl #(parameter int LANES = 4) (
       if (winner_valid)
         best_ok <= next_best_ok;
     end
-    if (winner_valid) begin
-      best_cost       <= next_best_cost;
-      best_index      <= next_best_index;
-      decide_improved <= replace ? winner_below_center : best_below_center;
-    end
+  end
+
+  logic best_clk;
+
+  clock_gate u_gate_best (
+    .clk(clk),
+    .enable(winner_valid),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_cost       <= next_best_cost;
+    best_index      <= next_best_index;
+    decide_improved <= replace ? winner_below_center : best_below_center;
   end
 
   // iteration end
@@ -376,37 +387,17 @@ module refine_ctrl #(parameter int LANES = 4) (
         step_busy <= 1'b1;
       else if (step_done)
         step_busy <= 1'b0;
-      if (center_pending && rate_valid) begin
-        center_cost    <= 22'(first_sad) + rate_center_cost;
+      if (center_pending && rate_valid)
         center_pending <= 1'b0;
-      end
 
       case (state)
         IDLE: begin
           if (job_avail) begin
-            slot        <= job_slot;
-            wlast       <= job_wlast;
-            width_code  <= job_wcode;
-            height_code <= job_hcode;
-            prec        <= job_prec;
-            qp          <= job_qp;
-            tag         <= job_tag;
-            mv_x[0]     <= job_mv0x;
-            mv_y[0]     <= job_mv0y;
-            mv_x[1]     <= job_mv1x;
-            mv_y[1]     <= job_mv1y;
-            for (int list = 0; list < 2; list++) begin
-              position_x[list]  <= initial_x[list][10:0];
-              position_y[list]  <= initial_y[list][9:0];
-              beyond[list] <= (initial_x[list][17:10] != {8{initial_x[list][10]}}) ||
-                              (initial_y[list][17:9] != {9{initial_y[list][9]}});
-            end
-            searched    <= 1'b0;
-            iteration   <= '0;
-            kept_before <= 1'b0;
-            converged   <= 1'b0;
-            outside     <= 1'b0;
-            state       <= READ_PREDICTOR;
+            searched  <= 1'b0;
+            iteration <= '0;
+            converged <= 1'b0;
+            outside   <= 1'b0;
+            state     <= READ_PREDICTOR;
           end
         end
 
@@ -418,12 +409,6 @@ module refine_ctrl #(parameter int LANES = 4) (
         end
 
         READ_LAMBDA: begin
-          if (capture_predictor) begin
-            predictor_x[0] <= prm_rd[15:0];
-            predictor_y[0] <= prm_rd[31:16];
-            predictor_x[1] <= prm_rd[47:32];
-            predictor_y[1] <= prm_rd[63:48];
-          end
           if (prm_gnt)
             state <= CHECK;
         end
@@ -431,7 +416,6 @@ module refine_ctrl #(parameter int LANES = 4) (
         ISSUE: ;
 
         CHECK: begin
-          lambda <= prm_rd[15:0];
           if (&in_window) begin
             state <= ISSUE;
           end else begin
@@ -443,40 +427,17 @@ module refine_ctrl #(parameter int LANES = 4) (
         BUILD: begin
           if (build_done) begin
             built <= 1'b1;
-            if (iteration == 3'd1) begin
-              first_sad      <= center_sad;
+            if (iteration == 3'd1)
               center_pending <= 1'b1;
-            end
           end
           if ((build_done || built) && !step_busy) begin
             step_start <= 1'b1;
-            step_list  <= searched;
-            step_qx    <= position_x[searched];
-            step_qy    <= position_y[searched];
-            step_prec  <= prec;
-            step_wcode <= width_code;
-            step_hcode <= height_code;
-            for (int index = 0; index < 8; index++) begin
-              neighbour_mv_x[index]  <= mv_x[searched] + step_offset(OFFSET_X[index], step_size);
-              neighbour_mv_y[index]  <= mv_y[searched] + step_offset(OFFSET_Y[index], step_size);
-              neighbour_position_x[index] <= position_x[searched] + 11'(step_offset(OFFSET_X[index], step_size));
-              neighbour_position_y[index] <= position_y[searched] + 10'(step_offset(OFFSET_Y[index], step_size));
-            end
-            state <= STEP;
+            state      <= STEP;
           end
         end
 
         STEP: begin
           if (decide) begin
-            for (int list = 0; list < 2; list++) begin
-              mv_x[list]  <= next_mv_x[list];
-              mv_y[list]  <= next_mv_y[list];
-              position_x[list] <= next_position_x[list];
-              position_y[list] <= next_position_y[list];
-            end
-            if (decide_improved)
-              center_cost <= best_cost;
-            kept_before <= !decide_improved;
             if (finish) begin
               converged <= !decide_improved && kept_before;
               state     <= BEAT0;
@@ -511,6 +472,140 @@ module refine_ctrl #(parameter int LANES = 4) (
     end
   end
 
+  // The gated banks below load only out of reset, as the sequencer's own
+  // branches did, so each enable carries !rst.
+  logic job_clk;
+  logic vectors_clk;
+  logic predictors_clk;
+  logic lambda_clk;
+  logic first_sad_clk;
+  logic center_cost_clk;
+  logic step_clk;
+
+  // job capture
+  clock_gate u_gate_job (
+    .clk(clk),
+    .enable(!rst && state == IDLE && job_avail),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    slot        <= job_slot;
+    wlast       <= job_wlast;
+    width_code  <= job_wcode;
+    height_code <= job_hcode;
+    prec        <= job_prec;
+    qp          <= job_qp;
+    tag         <= job_tag;
+    for (int list = 0; list < 2; list++)
+      beyond[list] <= (initial_x[list][17:10] != {8{initial_x[list][10]}}) ||
+                      (initial_y[list][17:9] != {9{initial_y[list][9]}});
+  end
+
+  // vectors and window positions
+  clock_gate u_gate_vectors (
+    .clk(clk),
+    .enable(!rst && ((state == IDLE && job_avail) || (state == STEP && decide))),
+    .test_enable(scan_en),
+    .gated_clk(vectors_clk)
+  );
+
+  always_ff @(posedge vectors_clk) begin
+    if (state == IDLE) begin
+      mv_x[0]     <= job_mv0x;
+      mv_y[0]     <= job_mv0y;
+      mv_x[1]     <= job_mv1x;
+      mv_y[1]     <= job_mv1y;
+      for (int list = 0; list < 2; list++) begin
+        position_x[list] <= initial_x[list][10:0];
+        position_y[list] <= initial_y[list][9:0];
+      end
+      kept_before <= 1'b0;
+    end else begin
+      for (int list = 0; list < 2; list++) begin
+        mv_x[list]       <= next_mv_x[list];
+        mv_y[list]       <= next_mv_y[list];
+        position_x[list] <= next_position_x[list];
+        position_y[list] <= next_position_y[list];
+      end
+      kept_before <= !decide_improved;
+    end
+  end
+
+  // predictors and lambda
+  clock_gate u_gate_predictors (
+    .clk(clk),
+    .enable(!rst && state == READ_LAMBDA && capture_predictor),
+    .test_enable(scan_en),
+    .gated_clk(predictors_clk)
+  );
+
+  always_ff @(posedge predictors_clk) begin
+    predictor_x[0] <= prm_rd[15:0];
+    predictor_y[0] <= prm_rd[31:16];
+    predictor_x[1] <= prm_rd[47:32];
+    predictor_y[1] <= prm_rd[63:48];
+  end
+
+  clock_gate u_gate_lambda (
+    .clk(clk),
+    .enable(!rst && state == CHECK),
+    .test_enable(scan_en),
+    .gated_clk(lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk)
+    lambda <= prm_rd[15:0];
+
+  // center cost
+  clock_gate u_gate_first_sad (
+    .clk(clk),
+    .enable(!rst && state == BUILD && build_done && iteration == 3'd1),
+    .test_enable(scan_en),
+    .gated_clk(first_sad_clk)
+  );
+
+  always_ff @(posedge first_sad_clk)
+    first_sad <= center_sad;
+
+  clock_gate u_gate_center_cost (
+    .clk(clk),
+    .enable(!rst && ((center_pending && rate_valid) || (state == STEP && decide && decide_improved))),
+    .test_enable(scan_en),
+    .gated_clk(center_cost_clk)
+  );
+
+  always_ff @(posedge center_cost_clk) begin
+    if (state == STEP && decide && decide_improved)
+      center_cost <= best_cost;
+    else
+      center_cost <= 22'(first_sad) + rate_center_cost;
+  end
+
+  // step command and neighbours
+  clock_gate u_gate_step (
+    .clk(clk),
+    .enable(!rst && state == BUILD && (build_done || built) && !step_busy),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_list  <= searched;
+    step_qx    <= position_x[searched];
+    step_qy    <= position_y[searched];
+    step_prec  <= prec;
+    step_wcode <= width_code;
+    step_hcode <= height_code;
+    for (int index = 0; index < 8; index++) begin
+      neighbour_mv_x[index]  <= mv_x[searched] + step_offset(OFFSET_X[index], step_size);
+      neighbour_mv_y[index]  <= mv_y[searched] + step_offset(OFFSET_Y[index], step_size);
+      neighbour_position_x[index] <= position_x[searched] + 11'(step_offset(OFFSET_X[index], step_size));
+      neighbour_position_y[index] <= position_y[searched] + 10'(step_offset(OFFSET_Y[index], step_size));
+    end
+  end
+
   // performance counts
   logic       lane_seen;
   logic [7:0] since_first_lane;
@@ -523,26 +618,18 @@ module refine_ctrl #(parameter int LANES = 4) (
 
   assign step_span = lane_seen ? since_first_lane : 8'd1;
 
-  // tail_count starts at two on a lane cycle, so the value written with beat
-  // 1 already counts the cycle of res_post, one cycle after the grant.
   always_ff @(posedge clk) begin
     if (rst || job_take) begin
-      lane_seen        <= 1'b0;
-      since_first_lane <= '0;
-      step_cycles      <= '0;
-      loop_armed       <= 1'b0;
-      loop_count       <= '0;
-      loop_cycles      <= '0;
-      tail_count       <= '0;
+      lane_seen   <= 1'b0;
+      step_cycles <= '0;
+      loop_armed  <= 1'b0;
+      loop_count  <= '0;
+      loop_cycles <= '0;
     end else begin
       if (step_start)
         lane_seen <= 1'b0;
       else if (step_active && lane_cycle)
         lane_seen <= 1'b1;
-      if (step_active && lane_cycle && !lane_seen)
-        since_first_lane <= 8'd2;
-      else if (since_first_lane != 8'd255 && since_first_lane != 8'd0)
-        since_first_lane <= since_first_lane + 8'd1;
       if (step_active && lane_cycle && step_span > step_cycles)
         step_cycles <= step_span;
 
@@ -558,12 +645,46 @@ module refine_ctrl #(parameter int LANES = 4) (
           loop_count <= loop_count + 6'd1;
         end
       end
-
-      if (step_active && lane_cycle)
-        tail_count <= 8'd2;
-      else if (tail_count != 8'd255 && tail_count != 8'd0)
-        tail_count <= tail_count + 8'd1;
     end
+  end
+
+  logic since_first_lane_clk;
+  logic tail_count_clk;
+
+  clock_gate u_gate_since_first_lane (
+    .clk(clk),
+    .enable(rst || job_take || (step_active && lane_cycle && !lane_seen) ||
+            (since_first_lane != 8'd255 && since_first_lane != 8'd0)),
+    .test_enable(scan_en),
+    .gated_clk(since_first_lane_clk)
+  );
+
+  always_ff @(posedge since_first_lane_clk) begin
+    if (rst || job_take)
+      since_first_lane <= '0;
+    else if (step_active && lane_cycle && !lane_seen)
+      since_first_lane <= 8'd2;
+    else
+      since_first_lane <= since_first_lane + 8'd1;
+  end
+
+  // tail_count starts at two on a lane cycle, so the value written with beat
+  // 1 already counts the cycle of res_post, one cycle after the grant.
+  clock_gate u_gate_tail_count (
+    .clk(clk),
+    .enable(rst || job_take || (step_active && lane_cycle) ||
+            (tail_count != 8'd255 && tail_count != 8'd0)),
+    .test_enable(scan_en),
+    .gated_clk(tail_count_clk)
+  );
+
+  always_ff @(posedge tail_count_clk) begin
+    if (rst || job_take)
+      tail_count <= '0;
+    else if (step_active && lane_cycle)
+      tail_count <= 8'd2;
+    else
+      tail_count <= tail_count + 8'd1;
   end
 
   // result words

@@ -1,5 +1,6 @@
 module target_builder (
   input  logic clk, input logic rst,
+  input  logic        scan_en,
   input  logic        build_start, build_list,
   input  logic [10:0] build_qx, input logic [9:0] build_qy,
   input  logic [1:0]  build_wcode, build_hcode,
@@ -82,26 +83,32 @@ module target_builder (
   logic [1:0] phase_x [PATHS];
   logic [5:0] row [PATHS];
   logic [1:0] phase_y [PATHS];
+  logic       command_clk;
 
-  always_ff @(posedge clk) begin
-    if (build_start) begin
-      fixed_list  <= build_list;
-      width_code  <= build_wcode;
-      height_code <= build_hcode;
-      slot        <= build_slot;
-      with_center <= build_center;
-      path_on[1]  <= build_list || build_center;
-      path_on[0]  <= !build_list;
-      for (int path = 0; path < PATHS; path++) begin
-        logic [8:0] position_x;
-        logic [7:0] position_y;
-        position_x     = (build_list == 1'(path)) ? build_qx[8:0] : center_qx[8:0];
-        position_y     = (build_list == 1'(path)) ? build_qy[7:0] : center_qy[7:0];
-        column[path]  <= position_x[8:2];
-        phase_x[path] <= position_x[1:0];
-        row[path]     <= position_y[7:2];
-        phase_y[path] <= position_y[1:0];
-      end
+  clock_gate u_gate_command (
+    .clk(clk),
+    .enable(build_start),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    fixed_list  <= build_list;
+    width_code  <= build_wcode;
+    height_code <= build_hcode;
+    slot        <= build_slot;
+    with_center <= build_center;
+    path_on[1]  <= build_list || build_center;
+    path_on[0]  <= !build_list;
+    for (int path = 0; path < PATHS; path++) begin
+      logic [8:0] position_x;
+      logic [7:0] position_y;
+      position_x     = (build_list == 1'(path)) ? build_qx[8:0] : center_qx[8:0];
+      position_y     = (build_list == 1'(path)) ? build_qy[7:0] : center_qy[7:0];
+      column[path]  <= position_x[8:2];
+      phase_x[path] <= position_x[1:0];
+      row[path]     <= position_y[7:2];
+      phase_y[path] <= position_y[1:0];
     end
   end
 
@@ -120,19 +127,31 @@ module target_builder (
   logic       busy;
   logic [7:0] cycle;
   logic       finish;
+  logic       timer_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      busy  <= 1'b0;
+    if (rst)
+      busy <= 1'b0;
+    else if (build_start)
+      busy <= 1'b1;
+    else if (busy && finish)
+      busy <= 1'b0;
+  end
+
+  clock_gate u_gate_timer (
+    .clk(clk),
+    .enable(rst || build_start || busy),
+    .test_enable(scan_en),
+    .gated_clk(timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
+    if (rst)
       cycle <= '0;
-    end else if (build_start) begin
-      busy  <= 1'b1;
+    else if (build_start)
       cycle <= '0;
-    end else if (busy) begin
+    else
       cycle <= cycle + 8'd1;
-      if (finish)
-        busy <= 1'b0;
-    end
   end
 
   // Row k is read in cycle k * groups + 1 and its second segment a cycle
@@ -248,16 +267,31 @@ module target_builder (
   logic [255:0]     first_segment [PATHS];
   logic [32:0][7:0] lower [PATHS];
 
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < PATHS; path++) begin
-      if (arrive_first[1][path])
-        first_segment[path] <= arriving[path];
+  for (genvar path = 0; path < PATHS; path++) begin : g_path
+    logic first_segment_clk;
+    logic lower_clk;
 
-      // The second segment is aligned straight from the macro output to
-      // save a 512-bit holding register.
-      if (arrive_first[2][path])
-        lower[path] <= align_row({second_segment[path], first_segment[path]}, column[path][4:0]);
-    end
+    clock_gate u_gate_first_segment (
+      .clk(clk),
+      .enable(arrive_first[1][path]),
+      .test_enable(scan_en),
+      .gated_clk(first_segment_clk)
+    );
+
+    clock_gate u_gate_lower (
+      .clk(clk),
+      .enable(arrive_first[2][path]),
+      .test_enable(scan_en),
+      .gated_clk(lower_clk)
+    );
+
+    always_ff @(posedge first_segment_clk)
+      first_segment[path] <= arriving[path];
+
+    // The second segment is aligned straight from the macro output to
+    // save a 512-bit holding register.
+    always_ff @(posedge lower_clk)
+      lower[path] <= align_row({second_segment[path], first_segment[path]}, column[path][4:0]);
   end
 
   // Horizontal results are kept per column group, so the next block row
@@ -276,16 +310,29 @@ module target_builder (
         row_blend[path][sample] <= blend_row(lower[path][8 * row_group + sample], lower[path][8 * row_group + sample + 1], phase_x[path]);
   end
 
+  // upper rows
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    logic upper_blend_clk;
+
+    clock_gate u_gate_upper_blend (
+      .clk(clk),
+      .enable(busy && column_group == 2'(group)),
+      .test_enable(scan_en),
+      .gated_clk(upper_blend_clk)
+    );
+
+    always_ff @(posedge upper_blend_clk)
+      for (int path = 0; path < PATHS; path++)
+        upper_blend[path][group] <= row_blend[path];
+  end
+
   // vertical interpolation
   logic [7:0] prediction [PATHS][8];
 
   always_ff @(posedge clk) begin
-    for (int path = 0; path < PATHS; path++) begin
-      if (busy)
-        upper_blend[path][column_group] <= row_blend[path];
+    for (int path = 0; path < PATHS; path++)
       for (int sample = 0; sample < 8; sample++)
         prediction[path][sample] <= blend_column(upper_blend[path][column_group][sample], row_blend[path][sample], phase_y[path]);
-    end
   end
 
   // group issue
@@ -342,6 +389,8 @@ module target_builder (
   // target words
   logic [127:0] low_half;
   logic [127:0] target_group;
+  logic         target_word_clk;
+  logic         low_half_clk;
 
   always_comb begin
     for (int sample = 0; sample < 8; sample++)
@@ -366,16 +415,29 @@ module target_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_tag[2]) begin
-      if (width_code == 2'd0)
-        tgt_wd <= {128'd0, target_group};
-      else if (group_tag[2][0])
-        tgt_wd <= {target_group, low_half};
-      else
-        low_half <= target_group;
-    end
+  clock_gate u_gate_target_word (
+    .clk(clk),
+    .enable(valid_tag[2] && (width_code == 2'd0 || group_tag[2][0])),
+    .test_enable(scan_en),
+    .gated_clk(target_word_clk)
+  );
+
+  clock_gate u_gate_low_half (
+    .clk(clk),
+    .enable(valid_tag[2] && width_code != 2'd0 && !group_tag[2][0]),
+    .test_enable(scan_en),
+    .gated_clk(low_half_clk)
+  );
+
+  always_ff @(posedge target_word_clk) begin
+    if (width_code == 2'd0)
+      tgt_wd <= {128'd0, target_group};
+    else
+      tgt_wd <= {target_group, low_half};
   end
+
+  always_ff @(posedge low_half_clk)
+    low_half <= target_group;
 
   // initial SAD
   logic signed [10:0] center_difference [8];
@@ -393,10 +455,19 @@ module target_builder (
                             + 12'(center_magnitude[4 * half + 2]) + 12'(center_magnitude[4 * half + 3]);
   end
 
-  always_ff @(posedge clk) begin
+  logic center_sad_clk;
+
+  clock_gate u_gate_center_sad (
+    .clk(clk),
+    .enable(build_start || valid_tag[5]),
+    .test_enable(scan_en),
+    .gated_clk(center_sad_clk)
+  );
+
+  always_ff @(posedge center_sad_clk) begin
     if (build_start)
       center_sad <= '0;
-    else if (valid_tag[5])
+    else
       center_sad <= center_sad + 20'(center_partial[0]) + 20'(center_partial[1]);
   end
 
