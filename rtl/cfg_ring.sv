@@ -2,6 +2,7 @@ module cfg_ring (
   input  logic        clk_ring,
   input  logic        rst_ring_port,
   input  logic        rst_ring,
+  input  logic        scan_en,
   input  logic        ring_in_valid,
   output logic        ring_in_ready,
   input  logic [15:0] ring_in_data,
@@ -87,6 +88,7 @@ module cfg_ring (
   logic        cross_lambda;
   logic [5:0]  cross_qp;
   logic [15:0] cross_data;
+  logic        cross_write_clk;
 
   // core half
   logic        core_busy;
@@ -97,6 +99,7 @@ module cfg_ring (
   logic        core_lambda;
   logic [5:0]  core_qp;
   logic [15:0] core_data;
+  logic        core_write_clk;
   logic        written;
   logic [63:0] lambda_mask;
 
@@ -269,12 +272,17 @@ module cfg_ring (
       req <= 1'b0;
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (node_state == CROSS_IDLE && !ack_sync) begin
-      cross_lambda <= exec_lambda;
-      cross_qp <= exec_addr[5:0];
-      cross_data <= exec_data;
-    end
+  clock_gate u_gate_cross_write (
+    .clk         (clk_ring),
+    .enable      (node_state == CROSS_IDLE && !ack_sync),
+    .test_enable (scan_en),
+    .gated_clk   (cross_write_clk)
+  );
+
+  always_ff @(posedge cross_write_clk) begin
+    cross_lambda <= exec_lambda;
+    cross_qp <= exec_addr[5:0];
+    cross_data <= exec_data;
   end
 
   sync_cell u_sync_ack (
@@ -338,12 +346,17 @@ module cfg_ring (
   end
 
   // the held words are stable for several ring cycles once req_sync is seen
-  always_ff @(posedge clk) begin
-    if (!core_busy && req_sync && !ack) begin
-      core_lambda <= cross_lambda;
-      core_qp <= cross_qp;
-      core_data <= cross_data;
-    end
+  clock_gate u_gate_core_write (
+    .clk         (clk),
+    .enable      (!core_busy && req_sync && !ack),
+    .test_enable (scan_en),
+    .gated_clk   (core_write_clk)
+  );
+
+  always_ff @(posedge core_write_clk) begin
+    core_lambda <= cross_lambda;
+    core_qp <= cross_qp;
+    core_data <= cross_data;
   end
 
   always_ff @(posedge clk) begin

@@ -231,6 +231,7 @@ module invermere_me #(
     .clk(clk),
     .rst_port(rst_port),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .win_valid(win_valid),
     .win_ready(win_ready),
     .win_addr(win_addr),
@@ -250,6 +251,7 @@ module invermere_me #(
     .clk(clk),
     .rst_port(rst_port),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_last(job_last),
@@ -294,6 +296,7 @@ module invermere_me #(
   ) u_ctrl (
     .clk(clk),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .job_avail(job_avail),
     .job_take(job_take),
     .job_slot(job_slot),
@@ -368,6 +371,7 @@ module invermere_me #(
   target_builder u_build (
     .clk(clk),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .build_start(build_start),
     .build_list(build_list),
     .build_qx(build_qx),
@@ -398,6 +402,7 @@ module invermere_me #(
   ) u_align (
     .clk(clk),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .step_start(step_start),
     .step_list(step_list),
     .step_qx(step_qx),
@@ -424,6 +429,7 @@ module invermere_me #(
   rate_est u_rate (
     .clk(clk),
     .rst(rst_unit),
+    .scan_en(scan_en),
     .rate_start(rate_start),
     .rate_cx(rate_cx),
     .rate_cy(rate_cy),
@@ -482,6 +488,7 @@ module invermere_me #(
     .clk_ring(clk_ring),
     .rst_ring_port(rst_ring_port),
     .rst_ring(rst_ring),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_ready(ring_in_ready),
     .ring_in_data(ring_in_data),
@@ -530,6 +537,7 @@ module invermere_me #(
   mbist u_mbist (
     .clk(clk),
     .rst(rst_core_sync),
+    .scan_en(scan_en),
     .start_req(bist_req_clk),
     .core_idle(core_idle),
     .bist_active(bist_active),
@@ -561,6 +569,7 @@ module invermere_me #(
   jtag_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
+    .scan_en(scan_en),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

@@ -2,6 +2,7 @@ module job_intake (
   input  logic         clk,
   input  logic         rst_port,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         job_valid,
   output logic         job_ready,
   input  logic         job_last,
@@ -109,6 +110,7 @@ module job_intake (
   logic [15:0]          pend_mv1x;
   logic [15:0]          pend_mv1y;
   logic                 pend_move;
+  logic                 descriptor_clk;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -376,22 +378,27 @@ module job_intake (
       job_avail <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pend_move) begin
-      job_slot <= pend_slot;
-      job_wcode <= pend_wcode;
-      job_hcode <= pend_hcode;
-      job_prec <= pend_prec;
-      job_qp <= pend_qp;
-      job_wlast <= pend_wlast;
-      job_tag <= pend_tag;
-      job_bx <= pend_bx;
-      job_by <= pend_by;
-      job_mv0x <= pend_mv0x;
-      job_mv0y <= pend_mv0y;
-      job_mv1x <= pend_mv1x;
-      job_mv1y <= pend_mv1y;
-    end
+  clock_gate u_gate_descriptor (
+    .clk(clk),
+    .enable(pend_move),
+    .test_enable(scan_en),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    job_slot <= pend_slot;
+    job_wcode <= pend_wcode;
+    job_hcode <= pend_hcode;
+    job_prec <= pend_prec;
+    job_qp <= pend_qp;
+    job_wlast <= pend_wlast;
+    job_tag <= pend_tag;
+    job_bx <= pend_bx;
+    job_by <= pend_by;
+    job_mv0x <= pend_mv0x;
+    job_mv0y <= pend_mv0y;
+    job_mv1x <= pend_mv1x;
+    job_mv1y <= pend_mv1y;
   end
 
   assign intake_idle = ~slot_busy[0] & ~slot_busy[1] & ~beat_in;

@@ -1,6 +1,7 @@
 module jtag_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        scan_en,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -41,6 +42,7 @@ module jtag_tap (
   logic [3:0]  ir;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
+  logic        dr_shift_clk;
   logic        running_sync;
   logic [27:0] status_capture;
 
@@ -105,7 +107,15 @@ module jtag_tap (
   assign status_capture = bist_done_sync ? {bist_status[27:14], running_sync, bist_done_sync, bist_status[11:0]} : {14'd0, running_sync, 13'd0};
 
   // data registers share one shift register, entered at the selected length
-  always_ff @(posedge tck or negedge trst_n) begin
+  // trst_n clears it without a clock edge, so the gate needs no reset term.
+  clock_gate u_gate_dr_shift (
+    .clk         (tck),
+    .enable      (state == CAPTURE_DR || state == SHIFT_DR),
+    .test_enable (scan_en),
+    .gated_clk   (dr_shift_clk)
+  );
+
+  always_ff @(posedge dr_shift_clk or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -116,7 +126,7 @@ module jtag_tap (
         IR_TEST_CTRL:    dr_shift <= {31'd0, test_mode};
         default:         dr_shift <= '0;
       endcase
-    end else if (state == SHIFT_DR) begin
+    end else begin
       case (ir)
         IR_IDCODE:       dr_shift <= {tdi, dr_shift[31:1]};
         IR_MBIST_STATUS: dr_shift <= {4'd0, tdi, dr_shift[27:1]};

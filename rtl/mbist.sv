@@ -1,6 +1,7 @@
 module mbist (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 start_req,
   input  logic                 core_idle,
   output logic                 bist_active,
@@ -42,6 +43,7 @@ module mbist (
 
   logic [2:0]  element;
   logic [7:0]  address;
+  logic        address_clk;
   logic        phase;
   logic        sweeping;
   logic [1:0]  drain_count;
@@ -147,7 +149,6 @@ module mbist (
   always_ff @(posedge clk) begin
     if (rst || state != RUN) begin
       element <= 3'd0;
-      address <= 8'd0;
       phase <= 1'b0;
       sweeping <= start;
       drain_count <= 2'(DRAIN);
@@ -156,7 +157,6 @@ module mbist (
         phase <= 1'b1;
       end else begin
         phase <= 1'b0;
-        address <= address_next;
         if (address_last) begin
           element <= element + 3'd1;
           if (element_last)
@@ -166,6 +166,22 @@ module mbist (
     end else if (drain_count != 2'd0) begin
       drain_count <= drain_count - 2'd1;
     end
+  end
+
+  // The gate opens on the sequencer's own reset term alone, so during BIST the
+  // address holds through the read of each two-operation element.
+  clock_gate u_gate_address (
+    .clk(clk),
+    .enable(rst || state != RUN || (sweeping && !(element_two_ops && !phase))),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (rst || state != RUN)
+      address <= 8'd0;
+    else
+      address <= address_next;
   end
 
   // macro ports
