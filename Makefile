@@ -98,9 +98,15 @@ $(gds): $(flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
 
 final: $(gds)
 
-# layout picture for the README
-picture: $(gds) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(gds) runs/layout_small.png
+# layout picture for the README, drawn from the placed block
+# picture_def may name another run's DEF, which is then read as it stands.
+picture_def ?= $(flow_dir)/final.def
+picture_file ?= runs/layout_small.png
+$(flow_dir)/final.def: $(flow_dir)/final.odb ;
+
+picture: $(picture_def) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(picture_def) $(picture_file) $(layout_lefs) > $(build)/picture.log 2>&1 \
+	  || { tail -n 20 $(build)/picture.log; exit 1; }
 
 # hand-off views
 # Each corner's timing model is written in a session of its own. The SS session

@@ -472,5 +472,5 @@ foreach mode $modes {
   }
 }
 
-puts "check_views: $passed passed, $failed failed in $views_dir"
+puts "check_views: $passed passed, $failed failed in [string map [list $project_dir/ {}] $views_dir]"
 exit [expr {$failed > 0}]

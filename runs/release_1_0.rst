@@ -1,9 +1,9 @@
 release_1_0
 ===========
 
-Release 1.0 is commit f47858a, tagged ``v1.0``. It was checked out into a
-fresh clone whose ``build`` folder was an empty link to a cache folder,
-and run with an empty ``HOME``:
+Release 1.0 is commit f47858a. It was checked out into a fresh clone
+whose ``build`` folder was an empty link to a cache folder, and run with
+an empty ``HOME``:
 
 .. code-block:: text
 
@@ -47,8 +47,9 @@ static IR drop                    VDD 2.30%, VSS 2.00% (limit 2.4%)
 power, busy window at TT          115.1 mW (macros 67.6 mW)
 utilization                       52.63% (limit 53 +/- 1%)
 SLVT share                        6.58% of cells
-cells                             82,887 logic cells synthesized, 93,788
-                                  placed
+cells                             83,193 synthesized (82,887 without
+                                  304 buffers and 2 tie cells),
+                                  93,788 placed
 die                               280.32 x 204.32 um, 57,275 um2
 global route overflow             0 in both passes
 router violations                 0
@@ -66,7 +67,7 @@ The project's own checks in the same run:
 
 .. code-block:: text
 
-   check_views: 15 passed, 0 failed in /work/clean_release2/build/views
+   check_views: 15 passed, 0 failed
    SCAN SHIFT PASS: 16 chains
    MBIST PASS: fail bits 000000000000 in 2564 core cycles
    MBIST PASS: fail bits 000001000000 in 2564 core cycles
