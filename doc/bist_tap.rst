@@ -54,9 +54,12 @@ allowed.
 Running BIST
 ------------
 
-The sequence below starts with ``clk`` running at speed, test mode off and
-the TAP in Test-Logic-Reset, reached by a low pulse on ``trst_n`` or by
-five TCK cycles with TMS high. TDI is only sampled in the shift states and is shown
+The sequence below starts with ``clk`` running at speed, test mode off,
+``scan_en`` low and the TAP in Test-Logic-Reset, reached by a low pulse on
+``trst_n`` or by five TCK cycles with TMS high. ``scan_en`` must stay low
+for the whole run, because it opens every clock gate, and the BIST
+controller's address register would then step in every cycle and fail
+sound macros. TDI is only sampled in the shift states and is shown
 there. Each line is one TCK cycle, as the TMS value and the state reached.
 
 1. Quiet the ports. Assert ``rst_n`` for at least 8 ``clk`` cycles and keep
@@ -185,6 +188,8 @@ data, so the logic behind the macros is tested by scan. Test mode must be
 off while BIST runs, because with the bypass every read would fail.
 
 The TAP must stay out of Test-Logic-Reset while scan runs, because that
-state clears test mode. Holding TMS low keeps it in Run-Test/Idle. Use of
-the scan chains is described in the Invermere-ME integration notes,
-section Scan.
+state clears test mode. Holding TMS low keeps it in Run-Test/Idle.
+``scan_en`` also opens the clock gate of the TAP's data shift register,
+which then shifts in every TCK cycle, so a data register scan must not be
+paused across a scan shift. Use of the scan chains is described in the
+Invermere-ME integration notes, section Scan.

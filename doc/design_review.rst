@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed before design work from the requirements and the
 plan alone, and a second set of cases was later raised from the same two
-documents. Each row gives the failing case,
-its severity, the fix taken (or the reason for none) and the bench run or
-flow run that covers it. Bench runs are named by their plusargs.
+documents. The clock gating of release 1.1 was reviewed from the
+requirements, the plan with its clock gating section and the release 1.0
+specification, RTL and flow. Each row gives the failing case, its
+severity, the fix taken (or the reason for none) and the test or run that
+covers it. Bench runs are named by their plusargs. A cover marked planned
+does not exist yet.
 
 First review
 ------------
@@ -156,3 +159,80 @@ Second review
      - Acknowledge withheld during BIST, and lambda counts as loaded only
        after all 64 entries are written since the last reset or BIST.
      - ``test=bist``
+
+Clock gating review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - With every gate forced open during the BIST engine reset, the BIST
+       address register (8 flops, one enable) loads the next address in
+       every cycle. Element 1 then reads address 0, writes 1 and reads 2,
+       element 2 reads 0 where it expects 1, and all twelve fail bits are
+       set after about 1,540 cycles on sound macros.
+     - high
+     - A gate ORs into its enable only the reset term of its own bank,
+       the one that the bank's multiplexer obeyed in release 1.0.
+       ``mbist`` and the core side of ``cfg_ring`` keep their functional
+       enables during BIST.
+     - BIST through the TAP on RTL (``test=bist``, ``test=tap
+       +faulty_macro=u_cur_0``) and on the final netlist
+       (``check-bist``), with and without a faulty macro, exact fail bits
+       and 2,564 cycles; reset of each domain alone reaching the gated
+       banks (planned)
+   * - R16
+     - If the tree is not balanced through the gates, a gated flop is
+       clocked 45 to 130 ps after an ungated one at SS (an ICGx1 driving
+       eight flops adds about 46 ps, a large bank more buffer stages).
+       The step loop's paths from gated lane accumulators into ungated
+       compare registers have only +41.7 ps, and paths from ungated into
+       gated registers would need that much more hold at FF.
+     - high
+     - The tree is balanced through the gates. The ``clk`` register
+       spread over every register clock pin, gated or not, is held to
+       25 ps at SS on the routed database and checked after the tree.
+     - figures check of the ``clk`` register spread at 25 ps (planned);
+       worst setup and hold of every mode in the release 1.1 sign-off
+       run (planned)
+   * - R17
+     - If the area recovered by gating is taken from the width with the
+       core height held, a cut of only 360 um2 of routed area brings the
+       die under 275 um wide and loses the bump column at x = 275 um. The
+       north-east macros are then 80 to 90 um from a VDD bump with VDD
+       already at 2.30% against 2.4%, and the M7 band period and the write
+       bus channels shrink.
+     - medium
+     - The core stays 276 um wide, and the area recovered by gating comes
+       out of the height of the middle band.
+     - floorplan check in CI (outline, bands, pin sides); sign-off IR
+       with the recorded bump sources in the release 1.1 sign-off run
+       (planned)
+   * - R18
+     - Line buffer rows gated outside a pass miss the rows preloaded
+       before the pass, so pass 0 of a later step computes SADs on the
+       previous step's rows.
+     - medium
+     - Each gate's enable is exactly its bank's release 1.0 load enable,
+       with no new idle terms, so every register takes the same value in
+       every cycle as before.
+     - the release 1.0 bench unchanged on RTL and netlists (sign-off
+       bench and gatesim); the per-bank argument in the gate table
+       (Invermere-ME specification, section Clock gating); gate hold
+       under traffic, every gate seen open and closed (planned)
+   * - R19
+     - A lane with no candidate in the third pass, if gated, stops for a
+       third of the bench's busy window, and the power behind the IR
+       limit is understated by about a third of a lane.
+     - low
+     - Removed with R18. No gate has a new idle term, so every lane runs
+       through the busy window as in release 1.0.
+     - busy-window power in the release 1.1 sign-off run, compared with
+       release 1.0 (planned)

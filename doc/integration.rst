@@ -114,12 +114,18 @@ The chip supplies ``clk`` (943 ps), ``clk_ring`` (4 ns) and ``tck``
 (20 ns), mutually asynchronous, and all three must run while their resets
 are asserted. In shift the tester drives ``clk`` and ``clk_ring`` at
 100 MHz in phase. The clock pin ``clk`` is on the south edge at x = 191.7
-um, nearest the root of the block's tree. The block has no clock gates.
-The clock chains of ``u_win_l0_b0`` and ``u_win_l0_b1`` start at the port
-beside the root buffer, so the pin drives three BUFx12 inputs. In the
-release run (``release_1_0``) the ``clk`` registers are clocked 284 to
-301 ps after the pin at SS and 162 to 185 ps at FF, and each macro 38 to
-60 ps (SS) ahead of its registers.
+um, nearest the root of the block's tree. The clock chains of
+``u_win_l0_b0`` and ``u_win_l0_b1`` start at the port beside the root
+buffer, so the pin drives three BUFx12 inputs. In the release run
+(``release_1_0``) the ``clk`` registers are clocked 284 to 301 ps after
+the pin at SS and 162 to 185 ps at FF, and each macro 38 to 60 ps (SS)
+ahead of its registers.
+
+Register banks inside the block are clocked through latch-based clock
+gates whose test enable is ``scan_en`` (Invermere-ME specification,
+section Clock gating). ``scan_en`` opens every gate, so it must be low
+whenever the block runs its function or BIST, or the gated banks load in
+every cycle.
 
 ``rst_n`` and ``rst_ring_n`` are asynchronous, active low, and must be held
 for at least 8 cycles of their own clock. Each is synchronized inside the
@@ -220,16 +226,18 @@ therefore leave the block this share.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[n]`` to ``scan_out[n]``. At three
-lanes they hold 13,836 flops, 12 chains of 865 flops and 4 of 864. Every
-functional flop is on a chain except the first stages of the synchronizers,
-the two test-mode synchronizers and the flops of the ``tck`` domain. Chains are ordered by
-clock domain and then by placement. One DLLx1 lockup latch stands where the
-order passes from ``clk`` to ``clk_ring``. It is clocked by the flop ahead
-of it and is open while that clock is low, so it adds no shift cycle.
+The block has 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of lengths
+equal to within two flops. In release 1.0 they held 13,836 flops, 12
+chains of 865 flops and 4 of 864. Every functional flop is on a chain
+except the first stages of the synchronizers, the two test-mode
+synchronizers and the flops of the ``tck`` domain. Chains are ordered by
+clock branch (one clock gate's bank, or the ungated registers of a clock)
+and then by placement. A DLLx1 lockup latch stands wherever a chain passes
+from one branch to another. Each takes the clock of the flop ahead of it
+and is open while that clock is low, so it adds no shift cycle.
 
 Every scan flop is an SDFH cell, whose only output is QN, so every flop
-inverts the bit it passes on and the lockup latch does not. A chain with an
+inverts the bit it passes on and a lockup latch does not. A chain with an
 odd number of flops delivers its input inverted. The scan chain definition
 lists each chain's elements from ``scan_in`` to ``scan_out`` with the
 element's kind, instance, cell, clock root and parity. The parity is the
@@ -249,10 +257,14 @@ To use the chains:
    pattern resets a domain on purpose.
 
 3. Shift with ``scan_en`` high, pulsing ``clk`` and ``clk_ring`` together
-   at up to 100 MHz. A load or unload takes 865 cycles (8.65 us).
+   at up to 100 MHz. ``scan_en`` opens every clock gate, so every flop
+   shifts whatever its functional enable. A load or unload takes one cycle
+   for each flop of the longest chain (865 cycles, 8.65 us, in release
+   1.0).
 
 4. Capture with ``scan_en`` low and ``scan_in`` held low, with the clocks
-   at speed (``clk`` at 943 ps, ``clk_ring`` at 4 ns).
+   at speed (``clk`` at 943 ps, ``clk_ring`` at 4 ns). The clock gates
+   then follow their functional enables.
 
 In test mode every macro wrapper returns its functional write data as read
 data, so the logic behind the macros is tested by scan and the macros

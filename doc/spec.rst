@@ -142,11 +142,13 @@ sram_256x64
 sync_cell         two-flop synchronizer
 reset_sync        reset synchronizer with test-mode bypass
 reset_stage       staging of a domain's reset into port and unit resets
+clock_gate        latch-based clock gate with test enable, one for each
+                  gated register bank
 ================  ========================================================
 
-The block has no clock gates. Every register holds its value through its
-enable, so the clock tree has no gated branches and the scan chains need no
-lockup latch between branches of one clock.
+Register banks of 8 or more flops are clocked through ``clock_gate``
+(section Clock gating). Smaller banks, and banks with a late enable, hold
+their value through an enable multiplexer.
 
 Lane count
 ~~~~~~~~~~
@@ -380,6 +382,492 @@ Each mode is held by case analysis on ``scan_en`` and on the mode
 registers (the TAP's test-mode register and its two synchronizers, and the
 BIST state).
 
+Clock gating
+------------
+
+A register bank is the set of registers of one clock that load under one
+and the same enable, reset branch included. Every bank of 8 or more flops
+whose enable is early is clocked through one ``clock_gate``, named
+``u_gate_<bank>``, which drives the bank's clock net ``<bank>_clk``. The
+bank then has no enable multiplexer, and its clock stops while it holds.
+Smaller banks, and banks whose enable is late, keep their multiplexer.
+
+A gate's enable is exactly the load enable that the bank's multiplexer
+obeyed in release 1.0, with no new idle terms, so every register takes
+the same value in every cycle as in release 1.0. The idle cycles are
+already in those enables. A line-buffer slot loads only in its row write,
+the target builder only during a target build, and the controller, rate
+estimator, intake and result registers only at their events. A new idle
+term is a hazard even where it looks safe. Closing the line buffer outside
+a pass, for example, would miss the rows preloaded before the pass.
+
+An enable is early when it comes from registers through at most about
+four levels of logic, and not through an adder, a comparator chain, a wide
+decode of a data path, a macro's read data or a long path from an input
+port. The gate's clock pin sits higher in the tree than its flops, so the
+enable path has that much less time than a path between registers.
+
+Wrapper
+~~~~~~~
+
+``clock_gate`` instantiates the kit's latch-based integrated clock gate
+(ICGx1_ASAP7_75t_L). The enable is latched while ``clk`` is low, so it can
+change in the high phase without a glitch on the gated clock. Synthesis
+must keep every gate as instantiated and never merge or remove one.
+
+=============  =========  ================================================
+port           direction  function
+=============  =========  ================================================
+clk            input      clock of the bank's domain
+enable         input      load enable of the bank, ORed with its reset term
+test_enable    input      ``scan_en``, opens the gate whatever the enable
+gated_clk      output     clock of the bank
+=============  =========  ================================================
+
+Reset
+~~~~~
+
+Functional registers take a synchronous reset, so a bank needs its clock
+to reset. A gate whose bank has a reset ORs that bank's own reset term
+into its enable, the same term that the bank's multiplexer obeyed in
+release 1.0, and nothing else. In the units that BIST holds in reset,
+the gates of banks with a reset are therefore open for the whole run, and
+banks without a reset hold as they did in release 1.0. ``mbist`` and the
+core side of ``cfg_ring``, which BIST does not reset, keep their
+functional enables. A gate forced open during BIST would step the BIST
+address register in every cycle and fail sound macros. The minimum reset
+lengths count clock cycles and are those of release 1.0.
+
+Test enable
+~~~~~~~~~~~
+
+``test_enable`` is ``scan_en`` on every gate. In shift every gate is open
+and every flop is clocked in every cycle, whatever the functional
+enables. In capture ``scan_en`` is low and the gates follow their
+functional enables, so the enable logic is tested at speed. ``scan_en``
+must be low in functional operation and in BIST, because a gated bank
+has no multiplexer and loads in every cycle while its gate is held open.
+
+Scan
+~~~~
+
+Each gate's bank is a clock branch of its own, apart from the ungated
+registers of the same clock. The chains are ordered by clock branch
+first, so that each gate's flops stay together where placement allows,
+and a DLLx1 lockup latch stands wherever a chain passes from one branch
+to another (another gate, the ungated part of the same clock, or the
+other clock). The lockup count is reported with the chains.
+
+Gates
+~~~~~
+
+The table lists every gate of the RTL. A lane's gates are instantiated in
+each of the ``LANES`` lanes (``u_align.g_lane[l].u_lane``), and the plan
+registers of the aligner scale with the passes of a step
+(``ceil(8 / LANES)``, 3 at three lanes). Every enable is the condition
+under which the bank loaded in release 1.0, ORed with the reset term where
+one is given, and the body left behind the gate selects the same value as
+before, so every register has the same next state in every cycle. The last
+column names that condition and anything that changed around it. An
+enable's depth counts the gates after its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 21 8 21 8 12
+
+   * - unit
+     - gate
+     - bank
+     - flops
+     - enable and its source
+     - reset term
+     - next state
+   * - cand_lane
+     - ``u_gate_blend``
+     - top_blend, bottom_blend, blend_phase_y
+     - 322
+     - ``stage_valid[1]``, a register
+     - none
+     - old outer condition
+   * - cand_lane
+     - ``u_gate_prediction``
+     - prediction
+     - 128
+     - ``stage_valid[2]``, a register
+     - none
+     - old outer condition
+   * - cand_lane
+     - ``u_gate_magnitude``
+     - magnitude, negative
+     - 176
+     - ``stage_valid[3]``, a register
+     - none
+     - old outer condition, and the inner choice for blocks 8 wide is kept
+   * - cand_lane
+     - ``u_gate_quad_sum``
+     - quad_sum
+     - 48
+     - ``stage_valid[4]``, a register
+     - none
+     - old outer condition
+   * - cand_lane
+     - ``u_gate_sad``
+     - sad
+     - 20
+     - ``stage_valid[5]``, a register
+     - none
+     - old outer condition, and ``sad_base`` still reads the held sum
+   * - row_aligner
+     - ``u_gate_command``
+     - command_list, command_qx, command_qy, command_prec, command_wcode,
+       command_hcode
+     - 29
+     - ``accept = step_start && (state == IDLE || step_done)``, registers
+       through 3 gates (``step_start`` from ``u_ctrl``)
+     - none
+     - old outer condition
+   * - row_aligner
+     - ``u_gate_variants``
+     - left_offset, right_offset, column_phase, column_inside, row_start,
+       row_phase, row_inside, segment_rotate, segment_base, segment_count,
+       segment_descend
+     - 60
+     - ``state == SETUP_VARIANTS``, 1 gate
+     - none
+     - old outer condition
+   * - row_aligner
+     - ``u_gate_plan``
+     - pass_top, pass_bottom, pass_need_top, pass_need_bottom,
+       pass_fetch_end, candidate_inside, start_bottom, last_pass
+     - 40 x passes + 18 (138)
+     - ``state == SETUP_PASSES``, 1 gate
+     - none
+     - old outer condition, and the inner selects are kept
+   * - row_aligner
+     - ``u_gate_slots``
+     - pass_upper_slot, pass_lower_slot, final_slot
+     - 8 x passes + 4 (28)
+     - ``state == SETUP_SLOTS``, 1 gate
+     - none
+     - old outer condition
+   * - row_aligner
+     - ``g_slot[s].g_column[c].u_gate_line`` (10 x 48)
+     - one byte of ``line[s][c]``
+     - 8 each
+     - ``write_slot[s] && column_match[s % 2][c]``, registers through 1 gate
+     - none
+     - the two nested conditions of the old byte write, so preloaded rows are
+       written in the same cycles
+   * - row_aligner
+     - ``u_gate_target``
+     - target_word
+     - 176
+     - ``target_pending``, a register
+     - none
+     - old condition, split from the target read address
+   * - win_fill
+     - ``u_gate_hold_beat``
+     - hold_beat
+     - 266
+     - ``beat_in & (pop | ~hold_valid)``, registers through 2 gates once
+       reduced
+     - none
+     - old condition, same D input
+   * - win_fill
+     - ``u_gate_fill_word``
+     - fill_addr, fill_wd
+     - 262
+     - ``pop``, registers through 2 to 3 gates
+     - none
+     - old outer condition
+   * - target_builder
+     - ``u_gate_command``
+     - fixed_list, width_code, height_code, slot, with_center, path_on,
+       column, phase_x, row, phase_y
+     - 43
+     - ``build_start`` (``u_ctrl``'s issue), registers through about 4 gates
+     - none
+     - old outer condition
+   * - target_builder
+     - ``u_gate_timer``
+     - cycle
+     - 8
+     - ``rst || build_start || busy``, about 4 gates
+     - ``rst``
+     - priority kept (reset, start, count), and ``busy`` moved to a block of
+       its own
+   * - target_builder
+     - ``g_path[p].u_gate_first_segment`` (2)
+     - first_segment[p]
+     - 256 each
+     - ``arrive_first[1][p]``, a register
+     - none
+     - old condition
+   * - target_builder
+     - ``g_path[p].u_gate_lower`` (2)
+     - lower[p]
+     - 264 each
+     - ``arrive_first[2][p]``, a register
+     - none
+     - old condition
+   * - target_builder
+     - ``g_group[g].u_gate_upper_blend`` (4)
+     - upper_blend[0][g], upper_blend[1][g]
+     - 160 each
+     - ``busy && column_group == g``, registers through 1 to 2 gates
+     - none
+     - the old write indexed by ``column_group`` under ``busy``, one gate per
+       group
+   * - target_builder
+     - ``u_gate_target_word``
+     - tgt_wd
+     - 256
+     - ``valid_tag[2] && (width_code == 0 || group_tag[2][0])``, 2 gates
+     - none
+     - the two old branches, and the inner choice takes the same value
+   * - target_builder
+     - ``u_gate_low_half``
+     - low_half
+     - 128
+     - ``valid_tag[2] && width_code != 0 && !group_tag[2][0]``, 2 gates
+     - none
+     - the old final branch
+   * - target_builder
+     - ``u_gate_center_sad``
+     - center_sad
+     - 20
+     - ``build_start || valid_tag[5]``, about 4 gates
+     - none
+     - clear on ``build_start`` first, as before
+   * - rate_est
+     - ``u_gate_command``
+     - vector, predictor, prec, lambda
+     - 147
+     - ``rate_start`` (``u_ctrl``'s issue), about 4 gates
+     - none
+     - old outer condition
+   * - rate_est
+     - ``u_gate_left_costs``
+     - rate_cost[0], rate_cost[3], rate_cost[5]
+     - 66
+     - ``token[7] && !token[8] && !token[9]``, 1 gate
+     - none
+     - the old writes of column 0
+   * - rate_est
+     - ``u_gate_middle_costs``
+     - rate_cost[1], rate_center_cost, rate_cost[6]
+     - 66
+     - ``token[8] && !token[9]``, 1 gate
+     - none
+     - the old writes of column 1
+   * - rate_est
+     - ``u_gate_right_costs``
+     - rate_cost[2], rate_cost[4], rate_cost[7]
+     - 66
+     - ``token[9]``, a register
+     - none
+     - the old writes of column 2
+   * - refine_ctrl
+     - ``u_gate_best``
+     - best_cost, best_index, decide_improved
+     - 26
+     - ``winner_valid``, a register
+     - none
+     - old outer condition
+   * - refine_ctrl
+     - ``u_gate_job``
+     - slot, wlast, width_code, height_code, prec, qp, tag, beyond
+     - 25
+     - ``!rst && state == IDLE && job_avail``, 2 gates
+     - none
+     - old branch, which held in reset
+   * - refine_ctrl
+     - ``u_gate_vectors``
+     - mv_x, mv_y, position_x, position_y, kept_before
+     - 107
+     - ``!rst && (state == IDLE && job_avail || state == STEP && decide)``, 3
+       gates
+     - none
+     - the two old branches, which exclude each other
+   * - refine_ctrl
+     - ``u_gate_predictors``
+     - predictor_x, predictor_y
+     - 64
+     - ``!rst && state == READ_LAMBDA && capture_predictor``, 2 gates
+     - none
+     - old branch
+   * - refine_ctrl
+     - ``u_gate_lambda``
+     - lambda
+     - 16
+     - ``!rst && state == CHECK``, 2 gates
+     - none
+     - old branch
+   * - refine_ctrl
+     - ``u_gate_first_sad``
+     - first_sad
+     - 20
+     - ``!rst && state == BUILD && build_done && iteration == 1``, 2 gates
+     - none
+     - old branch
+   * - refine_ctrl
+     - ``u_gate_center_cost``
+     - center_cost
+     - 22
+     - ``!rst && (center_pending && rate_valid || state == STEP && decide &&
+       decide_improved)``, 3 gates
+     - none
+     - the ``STEP`` write keeps its priority
+   * - refine_ctrl
+     - ``u_gate_step``
+     - step_list, step_qx, step_qy, step_prec, step_wcode, step_hcode,
+       neighbour_mv_x, neighbour_mv_y, neighbour_position_x,
+       neighbour_position_y
+     - 453
+     - ``!rst && state == BUILD && (build_done || built) && !step_busy``, 3
+       gates
+     - none
+     - old branch
+   * - refine_ctrl
+     - ``u_gate_since_first_lane``
+     - since_first_lane
+     - 8
+     - ``rst || job_take || step_active && lane_cycle && !lane_seen ||
+       since_first_lane`` neither 0 nor 255, about 4 gates
+     - ``rst || job_take``
+     - priority kept, count last
+   * - refine_ctrl
+     - ``u_gate_tail_count``
+     - tail_count
+     - 8
+     - ``rst || job_take || step_active && lane_cycle || tail_count`` neither
+       0 nor 255, about 4 gates
+     - ``rst || job_take``
+     - priority kept, count last
+   * - job_intake
+     - ``u_gate_descriptor``
+     - job_slot, job_wcode, job_hcode, job_prec, job_qp, job_wlast, job_tag,
+       job_bx, job_by, job_mv0x, job_mv0y, job_mv1x, job_mv1y
+     - 100
+     - ``pend_move``, registers through about 4 gates
+     - none
+     - old condition, low in the engine reset as before
+   * - cfg_ring
+     - ``u_gate_cross_write`` (``clk_ring``)
+     - cross_lambda, cross_qp, cross_data
+     - 23
+     - ``node_state == CROSS_IDLE && !ack_sync``, 2 gates
+     - none
+     - old condition, still without reset
+   * - cfg_ring
+     - ``u_gate_core_write``
+     - core_lambda, core_qp, core_data
+     - 23
+     - ``!core_busy && req_sync && !ack``, 1 gate
+     - none
+     - old condition, not opened by BIST
+   * - mbist
+     - ``u_gate_address``
+     - address
+     - 8
+     - ``rst || state != RUN || sweeping && !(element_two_ops && !phase)``,
+       about 4 gates
+     - ``rst || state != RUN``
+     - old condition, so the address holds through each read
+   * - jtag_tap
+     - ``u_gate_dr_shift`` (``tck``)
+     - dr_shift
+     - 32
+     - ``state == CAPTURE_DR || state == SHIFT_DR``, 2 gates
+     - none (``trst_n`` clears the bank asynchronously)
+     - old condition, and the capture or shift choice is kept
+
+At three lanes the RTL has 534 gates over 10,296 flops. Columns 41 to 47
+of the line buffer are never read, and synthesis removes their 70 bytes
+with their gates, as it removed the bytes in release 1.0, which leaves 464
+gates over 9,736 flops.
+
+Banks without a gate
+~~~~~~~~~~~~~~~~~~~~
+
+These banks of 8 or more flops keep their multiplexer because their enable
+is late. Every other bank with an enable has fewer than 8 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - unit
+     - bank
+     - flops
+     - late enable
+   * - cand_lane
+     - top_samples, bottom_samples, select_phase_x, select_phase_y
+     - 276 a lane
+     - ``take``, the aligner's ``issue_go``, three 8-bit signed compares
+       after a 4:1 select
+   * - row_aligner
+     - issue_pass, issue_row, issue_half, need_top, need_bottom,
+       upper_slot, upper_next_slot, lower_slot, lower_next_slot,
+       lane_phase_x, lane_phase_y, and separately issue_started,
+       lanes_left, issue_first
+     - 40 + 4 x LANES (52), 10
+     - ``issue_go``, as above
+   * - row_aligner
+     - fetch_end, fetch_top, fetch_bottom, fetch_pass, fetch_upward
+     - 27
+     - ``fetch_empty``, an 8-bit signed compare
+   * - row_aligner
+     - fetch_row, fetch_slot, fetch_refresh; held_top, held_bottom,
+       held_count, held_top_slot, held_bottom_slot; ahead_pass,
+       ahead_done, ahead_row, ahead_half, ahead_top, ahead_bottom;
+       port_row[q], port_slot[q]
+     - 13, 28, 25, 12 a port
+     - ``fetch_go``, with an 8-bit add and compare and four 8-bit signed
+       compares
+   * - refine_ctrl
+     - step_cycles
+     - 8
+     - an 8-bit magnitude compare on ``step_span``
+   * - job_intake
+     - entry_beat[0], entry_beat[1], the pending header, prm_addr and
+       prm_wd, cur_waddr and cur_wd, high_word
+     - 130, 130, 100, 72, 71, 64
+     - ``pop``, about nine levels through the head kind select and the
+       7-bit compare of ``frame_left``
+   * - result_out
+     - res_data; spare_last and spare_data; prm_addr
+     - 64, 65, 8
+     - the input ``res_ready`` (425 ps outside), directly or through the
+       credit count and the arbiter's grant
+   * - cfg_ring
+     - skid_data[0], skid_data[1], exec_data, ring_out_data, exec_write
+       and exec_addr (all ``clk_ring``)
+     - 16 each, 11
+     - the input ``ring_out_ready`` (2.0 ns outside), directly or through
+       the frame sequence's ``take``
+   * - mbist
+     - fail, cycles
+     - 12 each
+     - ``start``, which needs the idle state of four units across the
+       block, and the 12-bit saturation compare
+
+Costs
+~~~~~
+
+The line buffer loads by byte, so its gates clock one byte each. That
+makes 410 branches of 8 flops in the netlist, and a chain through the line
+buffer can need a lockup latch at every change of branch, up to about one
+for each 8 line flops. One gate a slot on ``write_slot[s]`` would need far
+fewer gates and latches, but its enable would not be the bytes' load
+enable, and the column multiplexers would stay.
+
+The largest banks left with a multiplexer are the job port's 567 flops,
+which load on ``pop``, and the 129 flops of the result port's output and
+spare registers, which follow ``res_ready``. Gating them would need
+``pop`` restructured, or a gate enable taken from an input port, and
+this release does neither.
+
 Crossings
 ---------
 
@@ -398,8 +886,13 @@ clk to tck             synchronizer  BIST done, with the fail bits, pass bit
 =====================  ============  ========================================
 
 Every crossing path is bounded by a maximum delay of one core period
-(943 ps) and has no hold check. The test-mode synchronizers have no reset
-and stay off the scan chains, so test mode holds while the chains shift.
+(943 ps) and has no hold check. On each side of the ring handshake the held
+words load through a clock gate whose enable is the load condition of
+release 1.0 (``u_gate_cross_write`` on ``clk_ring``, ``u_gate_core_write``
+on ``clk``), so the core side still takes them only while it is idle, the
+synchronized request is high and its acknowledge low. The test-mode
+synchronizers have no reset and stay off the scan chains, so test mode
+holds while the chains shift.
 
 Memory BIST
 -----------
@@ -429,12 +922,11 @@ Production test
 
 Full scan replaces every functional flop but the first stages of the
 synchronizers, the two test-mode synchronizers and the flops of the
-``tck`` domain. The
-chains are stitched after global placement, ordered by clock domain first
-and then by placement, and cut into 16 chains of equal length. One DLLx1
-lockup latch stands where the order passes from ``clk`` to ``clk_ring``.
-The chains and their use are described in the Invermere-ME integration
-notes, section Scan.
+``tck`` domain. The chains are stitched after global placement, ordered
+by clock branch and then by placement, and cut into 16 chains of lengths
+equal to within two flops, with lockup latches between branches as given
+in section Clock gating. The chains and their use are described in the
+Invermere-ME integration notes, section Scan.
 
 Floorplan
 ---------
@@ -454,6 +946,16 @@ standard cells, and scan flops, taps, the clock tree, repair and hold
 buffers bring the routed cells to about 13,800 um2. Utilization is
 measured on the routed design (standard cells and taps, no fill or decap,
 plus macros, over the core).
+
+Clock gating removes enable multiplexers, so release 1.1 fixes the outline
+again from the gated design's routed area at 53%. The core stays 276 um
+wide, and the area recovered comes out of the height of the band between
+the macro rows, which is expected to give a core near 276 x 190 um. The
+macro rows, the M7 bands, the pin sides and the bump columns up to
+x = 275 um therefore stay where they are. A die under 275 um wide would
+lose the eastern bump column, 80 to 90 um from the parameter and
+current-block macros, and narrow the channels where the window write bus
+trunk already uses 30 of its 30 tracks.
 
 Macros
 ~~~~~~
@@ -522,6 +1024,18 @@ Clock tree
 ----------
 
 Each clock's register tree is built by the tree builder from its port.
+Each clock gate is a node of its clock's tree. The tree runs from the
+port to the gates and to the ungated flops, each gate drives a subtree of
+its own bank, and the placer puts each gate at its bank. The tree is
+balanced through the gates, so a gated flop is clocked at the same time
+as an ungated one. The ``clk`` register spread, over every register clock
+pin whether gated or not, must be at most 25 ps at SS on the routed
+database (17.1 ps in release 1.0), and it is checked after the tree,
+before routing. Unbalanced, a gate and its subtree would clock its flops
+45 to 130 ps after the ungated ones. The step loop's paths from gated lane
+accumulators into ungated compare registers, at +41.7 ps, cannot absorb
+that, and paths into gated registers would need as much more hold at FF.
+
 The macros' clock pins are taken off before the tree is built, and each
 macro is then driven through a chain of its own, so that it is clocked
 ahead of the registers that launch into it and capture from it. The lead
@@ -592,6 +1106,9 @@ the tree.
 RTL freeze
 ----------
 
-The RTL that this document describes is frozen at commit 975fb9d, and the
-outline above was fixed with it. A later change to the RTL must give its
-reason from a sign-off report, a review case or a failing test.
+The release 1.0 RTL was frozen at commit 975fb9d, and the outline above
+was fixed with it. Clock gating changes the RTL, so release 1.1 declares
+RTL freeze again once the gated design has passed a first full layout,
+and its outline is then fixed from that routed area (section Outline). A
+later change to the RTL must give its reason from a sign-off report, a
+review case or a failing test.
