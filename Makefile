@@ -20,7 +20,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef power ci clean FORCE
 all: final
 
 # content stamps
@@ -220,6 +220,50 @@ check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
 	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/late/figures.log) > $(checks_dir)/late/figures.out 2>&1
 	grep -h '^FIGURE macro_lead_ps.*FAIL' $(checks_dir)/late/figures.out
 
+# logic power at TT on the final netlist's own activity
+# The workload runs twice with one seed. The first run gives the busy window,
+# and the second dumps the netlist over that window and ends there.
+power_dir := $(build)/power
+power_spef ?= $(views_spef)
+idle_cycles ?= 4242
+power_busy_files := $(check_cells) $(check_macros) $(check_flow)/final.v \
+  tb/me_job.sv tb/me_ref_model.sv tb/invermere_me_tb.sv tests/power/busy_activity_tb.sv
+power_idle_files := $(check_cells) $(check_macros) $(check_flow)/final.v tests/power/idle_activity_tb.sv
+
+# label, activity file, scope of the netlist in it, report folder
+# The last run reads the busy dump one level too high, where no cell pin is
+# found, and must fail on the annotated share.
+power_report = FLOW_OUT=$(abspath $(check_flow)) POWER_SPEF=$(abspath $(power_spef)) \
+  POWER_LABEL=$(1) POWER_ACTIVITY=$(abspath $(2)) POWER_SCOPE=$(3) POWER_REPORTS=$(abspath $(4)) \
+  $(call route_stage,flow/power_report.tcl,$(4)/power_$(1).log) > $(4)/power_$(1).out 2>&1
+
+power: $(check_cells) $(check_flow)/final.odb $(check_flow)/final.v $(power_spef)
+	mkdir -p $(power_dir)
+	rm -f $(power_dir)/busy.vcd $(power_dir)/idle.vcd
+	printf '%s\n' +incdir+tests/netlist $(power_busy_files) > $(power_dir)/busy.f
+	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+test=workload,$(power_dir)/workload.log)
+	grep -q '^BENCH PASS' $(power_dir)/workload.log || { tail -n 20 $(power_dir)/workload.log; exit 1; }
+	from=$$(awk '$$2 == "busy_from_ns" {print $$3}' $(power_dir)/workload.log); \
+	to=$$(awk '$$2 == "busy_to_ns" {print $$3}' $(power_dir)/workload.log); \
+	test -n "$$from" -a -n "$$to" || { echo "power: no busy window in $(power_dir)/workload.log"; exit 1; }; \
+	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+test=workload +activity_from_ns=$$from \
+	  +activity_to_ns=$$to +activity_file=$(abspath $(power_dir))/busy.vcd,$(power_dir)/busy.log)
+	grep -h '^FIGURE busy\|^BENCH' $(power_dir)/workload.log
+	grep -h '^FIGURE activity' $(power_dir)/busy.log
+	printf '%s\n' +incdir+tests/netlist $(power_idle_files) > $(power_dir)/idle.f
+	$(call check_simulate_netlist,$(power_dir)/idle.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	  +activity_file=$(abspath $(power_dir))/idle.vcd,$(power_dir)/idle.log)
+	grep -h '^FIGURE idle\|^IDLE' $(power_dir)/idle.log
+	$(call power_report,busy,$(power_dir)/busy.vcd,busy_activity_tb/bench/dut,$(power_dir)) \
+	  || { grep -h '^FIGURE\|rror' $(power_dir)/power_busy.out; exit 1; }
+	$(call power_report,idle,$(power_dir)/idle.vcd,idle_activity_tb/dut,$(power_dir)) \
+	  || { grep -h '^FIGURE\|rror' $(power_dir)/power_idle.out; exit 1; }
+	grep -h '^FIGURE\|^power:' $(power_dir)/power_busy.out $(power_dir)/power_idle.out
+	cat $(power_dir)/busy_macros.txt
+	mkdir -p $(power_dir)/bad_scope
+	! $(call power_report,busy,$(power_dir)/busy.vcd,busy_activity_tb/bench,$(power_dir)/bad_scope)
+	grep -h '^FIGURE power_busy_annotated_pct.*FAIL' $(power_dir)/bad_scope/power_busy.out
+
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(flow_dir)/$*_netlist.tcl
@@ -235,6 +279,6 @@ ci:
 	CHECK_STAGE=place_detail $(call route_stage,flow/check_floorplan.tcl,$(ci_dir)/check_floorplan.log)
 
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir)
 
 FORCE:
