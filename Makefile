@@ -20,7 +20,8 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef power ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
+        check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates power ci clean FORCE
 all: final
 
 # content stamps
@@ -263,6 +264,115 @@ power: $(check_cells) $(check_flow)/final.odb $(check_flow)/final.v $(power_spef
 	mkdir -p $(power_dir)/bad_scope
 	! $(call power_report,busy,$(power_dir)/busy.vcd,busy_activity_tb/bench,$(power_dir)/bad_scope)
 	grep -h '^FIGURE power_busy_annotated_pct.*FAIL' $(power_dir)/bad_scope/power_busy.out
+
+# clock gates
+# The RTL checks bind a probe beside every clock_gate instance, and the netlist
+# checks trace each gate cell's output to its flops. Each check then runs once
+# on a damaged copy or with a forced pin, which it must reject.
+gates_dir := $(checks_dir)/gates
+gate_sources := tests/gates/gate_check_pkg.sv tests/gates/gate_probe.sv
+gate_rtl_dir := $(patsubst %/,%,$(dir $(firstword $(rtl))))
+gate_hold_netlist ?= $(netlist)
+gate_ungated_file ?= cand_lane.sv
+gate_reset_file ?= refine_ctrl.sv
+bist_cycles ?= 2564
+
+check-gating: check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates
+
+# the probes are written again whenever the RTL or netlist they come from changes
+$(gates_dir)/rtl/inputs.sha: FORCE
+	$(call stamp,$(rtl) tests/gates/rtl_banks.tcl)
+
+$(gates_dir)/rtl/probes.sv: $(gates_dir)/rtl/inputs.sha
+	tclsh tests/gates/rtl_banks.tcl $@ $(rtl) > $(gates_dir)/rtl/banks.txt || { rm -f $@; cat $(gates_dir)/rtl/banks.txt; exit 1; }
+	tail -n 1 $(gates_dir)/rtl/banks.txt
+
+$(gates_dir)/synth/inputs.sha: $(gate_hold_netlist) FORCE
+	$(call stamp,$(gate_hold_netlist) tests/gates/netlist_gates.tcl)
+
+$(gates_dir)/final/inputs.sha: $(check_flow)/final.v FORCE
+	$(call stamp,$(check_flow)/final.v tests/gates/netlist_gates.tcl)
+
+$(gates_dir)/synth/gates.txt: $(gates_dir)/synth/inputs.sha
+	tclsh tests/gates/netlist_gates.tcl $(gate_hold_netlist) $(dir $@) || { rm -f $@; exit 1; }
+
+$(gates_dir)/final/gates.txt: $(gates_dir)/final/inputs.sha
+	tclsh tests/gates/netlist_gates.tcl $(check_flow)/final.v $(dir $@) || { rm -f $@; exit 1; }
+
+# hold of every gate under traffic, on the RTL and the synthesized netlist
+check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/gates.txt
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
+	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_rtl.f
+	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_rtl.log)
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
+	  $(gates_dir)/synth/gate_probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_netlist.f
+	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_netlist.log)
+	tclsh tests/cases/gate_mutants.tcl ungated $(gate_ungated_file) $(gate_rtl_dir) $(gates_dir)/ungated
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/ungated/*.sv $(gate_sources) \
+	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_ungated.f
+	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_ungated.log)
+	grep -m 1 'changed with the gate closed' $(gates_dir)/hold_ungated.log
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
+	  $(gates_dir)/synth/gate_probes.sv $(gates_dir)/synth/gate_stuck_open.sv tests/gates/gate_traffic_tb.sv \
+	  > $(gates_dir)/hold_stuck.f
+	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_stuck.log)
+	grep -m 1 'rose with the latched enable low' $(gates_dir)/hold_stuck.log
+	grep -h '^gates \|^GATE NEVER\|^GATES' $(gates_dir)/hold_rtl.log $(gates_dir)/hold_netlist.log
+
+# a reset of each domain alone reaches the gated banks, on the RTL
+check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
+	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_rtl.f
+	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_rtl.log)
+	tclsh tests/cases/gate_mutants.tcl no_reset $(gate_reset_file) $(gate_rtl_dir) $(gates_dir)/no_reset
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/no_reset/*.sv $(gate_sources) \
+	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_mutant.f
+	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_mutant.log)
+	grep -m 1 'closed in a reset cycle' $(gates_dir)/reset_mutant.log
+	grep -h '^gate reset\|^GATE RESET\|^GATES' $(gates_dir)/reset_rtl.log
+
+# BIST through the TAP on the RTL, with and without a faulty macro, and with
+# the gates of mbist held open, which fails good macros
+check-bist-rtl: $(check_cells) $(rtl)
+	mkdir -p $(gates_dir)
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/mbist_tb.sv > $(gates_dir)/bist_rtl.f
+	$(call check_simulate,$(gates_dir)/bist_rtl.f,mbist_tb,,$(gates_dir)/bist_rtl.log)
+	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(rtl) tests/netlist/mbist_tb.sv \
+	  > $(gates_dir)/bist_rtl_fault.f
+	$(call check_simulate,$(gates_dir)/bist_rtl_fault.f,mbist_tb,+faulty_macro=$(bist_fault) \
+	  +expect_fail=$(bist_fault_mask),$(gates_dir)/bist_rtl_fault.log)
+	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(gates_dir)/bist_rtl.log
+	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(gates_dir)/bist_rtl_fault.log
+	tclsh tests/cases/gate_mutants.tcl open mbist.sv $(gate_rtl_dir) $(gates_dir)/bist_open
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/bist_open/*.sv tests/netlist/mbist_tb.sv \
+	  > $(gates_dir)/bist_rtl_open.f
+	! $(call check_simulate,$(gates_dir)/bist_rtl_open.f,mbist_tb,,$(gates_dir)/bist_rtl_open.log)
+	grep -m 1 'mbist: fail bits' $(gates_dir)/bist_rtl_open.log
+
+# the same on the final netlist: check-bist's runs give the exact count, and
+# the gates of mbist forced open must fail
+check-bist-gates: check-bist $(gates_dir)/final/gates.txt
+	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(checks_dir)/bist.log
+	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(checks_dir)/bist_fault.log
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v tests/netlist/mbist_tb.sv \
+	  $(gates_dir)/final/gate_bist_open.sv > $(gates_dir)/bist_open.f
+	! $(call check_simulate_netlist,$(gates_dir)/bist_open.f,mbist_tb,,$(gates_dir)/bist_open.log)
+	grep -m 1 'gates: ENA forced high' $(gates_dir)/bist_open.log
+	grep -m 1 'mbist: fail bits' $(gates_dir)/bist_open.log
+
+# scan shift of every chain with every gate enable low, so that scan_en alone
+# opens the gates, then with one gate's scan enable cut
+check-scan-gates: $(check_cells) $(scan_def) $(gates_dir)/final/gates.txt
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
+	  tests/netlist/scan_shift_tb.sv $(gates_dir)/final/gate_enable_low.sv > $(gates_dir)/scan.f
+	$(call check_simulate_netlist,$(gates_dir)/scan.f,scan_shift_tb,+scan_def=$(scan_def),$(gates_dir)/scan.log)
+	grep -m 1 'gates: ENA forced low' $(gates_dir)/scan.log
+	tclsh tests/cases/gate_scan_cut.tcl $(check_flow)/final.v $(gates_dir)/final/gates.txt $(gates_dir)/scan_cut.v
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/scan_cut.v \
+	  tests/netlist/scan_shift_tb.sv $(gates_dir)/final/gate_enable_low.sv > $(gates_dir)/scan_cut.f
+	! $(call check_simulate_netlist,$(gates_dir)/scan_cut.f,scan_shift_tb,+scan_def=$(scan_def),$(gates_dir)/scan_cut.log)
+	grep -m 1 'SCAN SHIFT FAIL' $(gates_dir)/scan_cut.log
+	grep -h '^chain\|^SCAN' $(gates_dir)/scan.log
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
