@@ -8,11 +8,22 @@ project=$(pwd)
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 verilog_dir=$FLOW_HOME/platforms/asap7/verilog
 
+# EQUIV_REFERENCE names a revision whose rtl/ is the reference, in place of the
+# working tree. EQUIV_BUDGET is the proof's wall time in seconds.
+reference=${EQUIV_REFERENCE:-}
+budget=${EQUIV_BUDGET:-1200}
+
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
 mkdir -p "$work/in"
 work=$(realpath "$work")
-rm -rf "$work/in/stages"
+rm -rf "$work/in/stages" "$work/in/rtl"
 cp -r "$project/build/synth/stages" "$work/in/stages"
+
+rtl_dir=$project/rtl
+if [ -n "$reference" ]; then
+  git -C "$project" archive "$reference" rtl | tar -x -C "$work/in"
+  rtl_dir=$work/in/rtl
+fi
 
 libraries=()
 for vt in LVT SLVT; do
@@ -31,7 +42,7 @@ for file in "${libraries[@]}"; do
 done
 gatesyn ref --top invermere_me -G LANES="$lanes" "${lib_flags[@]}" \
   --remove-port scan_out --findings "$work/in/findings.txt" \
-  -o "$work/in/ref.v" "$project"/rtl/*.sv \
+  -o "$work/in/ref.v" "$rtl_dir"/*.sv \
   "$verilog_dir/fakeram7_64x256.sv" "$verilog_dir/fakeram7_128x64.sv"
 
 # netlist copy with the scan outputs turned into plain wires
@@ -64,6 +75,13 @@ if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; 
   golden_x=dont_care
 fi
 
+# A reference without clock gates holds each bank through its enable, which a
+# gate of the netlist may stand for.
+clock_gates=as_cells
+if ! grep -q -E '^\s*ICG\w+\s' "$rtl_dir"/*.sv && grep -q -E '^\s*ICG\w+\s' "$work/in/net.v"; then
+  clock_gates=as_enables
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -79,10 +97,11 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'clk_ring', 'tck']
 control_rule: off
+clock_gates: $clock_gates
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 1200
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

@@ -47,7 +47,31 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # that case analysis on test mode blocks the reset pin at that gate.
 set_dont_touch [get_cells *u_bypass]
 
+# clock gates
+# Every instantiated gate that clocks a register is kept as written. A gate whose
+# registers are all unread goes with them, as those registers did before gating.
+set clock_gates [get_cells -filter {ref_name =~ ICG*} *]
+
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 write_netlist $out_dir/invermere_me.v
+
+# every gate left must drive registers
+set kept_gates 0
+set idle_gates {}
+foreach gate [get_cells -filter {ref_name =~ ICG*} *] {
+  incr kept_gates
+  set net [get_nets -of_objects [get_pins -of_objects $gate -filter {direction == output}]]
+  if {![llength [get_pins -of_objects $net -filter {direction == input}]]} {
+    lappend idle_gates [get_full_name $gate]
+  }
+}
+set summary "$kept_gates clock gates of [llength $clock_gates] in the RTL, [llength $idle_gates] of them without a load"
+set results [open $out_dir/results.txt a]
+puts $results "clock gates: $summary"
+close $results
+puts "synth: $summary"
+if {$kept_gates == 0 || [llength $idle_gates]} {
+  error "synth: $summary"
+}

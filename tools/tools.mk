@@ -1,6 +1,6 @@
 # synthesis: output folder, lane count, constraints
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
-  || { tail -n 20 $(1)/synth.log; exit 1; }; grep -h "FLOW-040" $(1)/synth.log
+  || { tail -n 20 $(1)/synth.log; exit 1; }; grep -h "FLOW-040\|^synth:" $(1)/synth.log
 
 # router: a stage script and its log
 route_stage = laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1)
@@ -15,6 +15,9 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: netlist, work folder, lane count
 prove_equal = bash tools/equivalence.sh $(1) $(2) $(3)
+
+# equivalence unit by unit: reference revision, work folder, lane count
+prove_units = bash tools/equivalence_units.sh $(1) $(2) $(3)
 
 # simulator for the project's own checks: file list, top, plusargs, log
 check_simulate = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -f $(1) --top $(2) --seed 1 $(3) \
