@@ -47,8 +47,18 @@ foreach {register value} $mode_registers {
   # and BIST running is state RUN (code 01) of its controller, so each mode holds them.
   set_case_analysis [held_value $pin $value] $pin
 }
-# The tester holds scan enable for the whole mode.
-set_case_analysis $scan_enable [get_ports scan_en]
+# The flow may read shift with scan enable free (free_scan_enable), because
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, and hold repair would then miss every register behind a gate.
+if {!$scan_enable || ![info exists ::free_scan_enable] || !$::free_scan_enable} {
+  # The tester holds scan enable for the whole mode.
+  set_case_analysis $scan_enable [get_ports scan_en]
+} else {
+  # The TAP's clock gates take scan enable as well, but the TAP is off the
+  # chains and tck is asynchronous to the shift clocks, so that path has no
+  # timing in shift.
+  set_false_path -from [get_ports scan_en] -to [get_clocks tck]
+}
 
 # environment
 # Timing models are written without the driver, which would count in every arc.

@@ -67,10 +67,15 @@ verdict utilization [expr {$utilization <= $utilization_limit}] \
     $utilization $cell_area $macro_area $core_area $utilization_limit]
 
 # core outline
-set ratio [expr {double($core_right - $core_left) / ($core_top - $core_bottom)}]
-verdict outline [expr {$ratio > 1.3 && $ratio < 1.6}] \
-  [format "core %.2f x %.2f um, ratio %.2f" [microns [expr {$core_right - $core_left}]] \
-    [microns [expr {$core_top - $core_bottom}]] $ratio]
+# rows round the set size down by less than a row
+set placed_width [microns [expr {$core_right - $core_left}]]
+set placed_height [microns [expr {$core_top - $core_bottom}]]
+set ratio [expr {$placed_width / $placed_height}]
+set outline_ok [expr {$ratio > 1.3 && $ratio < 1.6
+  && $placed_width < $core_width + 0.001 && $placed_width > $core_width - $row_height
+  && $placed_height < $core_height + 0.001 && $placed_height > $core_height - $row_height}]
+verdict outline $outline_ok [format "core %.2f x %.2f um, ratio %.2f, set to %.2f x %.2f um" $placed_width $placed_height \
+  $ratio $core_width $core_height]
 
 # macro places and orientations
 set expected {

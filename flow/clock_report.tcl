@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan_trace.tcl
 
 # one corner a session, so that each corner's clock arrivals are its own
 set stage [env_or CLOCK_STAGE final]
@@ -6,7 +7,7 @@ set corners [list [env_or CLOCK_CORNER ss]]
 set report_file [env_or CLOCK_REPORT $out_dir/clock_${stage}_[lindex $corners 0].rpt]
 set scene func_[lindex $corners 0]
 
-open_stage $stage 1 func
+open_stage $stage 1 $modes
 set spef [env_or CLOCK_SPEF $out_dir/$stage.spef]
 if {[file exists $spef]} {
   read_spef $spef
@@ -97,6 +98,49 @@ foreach clock {clk clk_ring tck} {
   }
 }
 
+# clock gate enables
+# The worst enable path of each mode, with the gate's clock against the mean
+# clock of its flops, which is the time that the enable path gives up.
+set gate_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[pin_of $inst CLK] ne "" && ([string match DFF* $master] || [string match SDF* $master])} {
+    set gate [lindex [flop_branch $inst] 1]
+    if {$gate ne "-"} {
+      dict lappend gate_flops $gate [$inst getName]
+    }
+  }
+}
+set enable_pins {}
+foreach gate [dict keys $gate_flops] {
+  lappend enable_pins [get_pins -of_objects [get_cells $gate] -filter "name == ENA"]
+}
+puts $output "clock gates [dict size $gate_flops], gated flops [llength [concat {*}[dict values $gate_flops]]]"
+puts $output [format "%-8s %8s %9s %9s %7s  %s" mode slack gate_clock flop_clock given "gate / startpoint"]
+foreach mode $modes {
+  set_mode $mode
+  set paths [find_timing_paths -to $enable_pins -path_delay max -group_path_count 1 -sort_by_slack \
+    -scenes ${mode}_[lindex $corners 0]]
+  if {![llength $paths]} {
+    puts $output [format "%-8s %8s" $mode "no enable path"]
+    continue
+  }
+  set path [lindex $paths 0]
+  set gate [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  set gate_arrival [arrival [get_pins -of_objects [get_cells $gate] -filter "name == CLK"]]
+  set flop_arrivals {}
+  foreach flop [dict get $gate_flops [[$block findInst $gate] getName]] {
+    lappend flop_arrivals [arrival [get_pins -of_objects [get_cells $flop] -filter "name == CLK"]]
+  }
+  set flop_arrival [mean $flop_arrivals]
+  puts $output [format "%-8s %8.1f %9.1f %9.1f %7.1f  %s / %s" $mode [get_property $path slack] $gate_arrival \
+    $flop_arrival [expr {$flop_arrival - $gate_arrival}] $gate [get_full_name [get_property $path startpoint]]]
+}
+if {$shift_scan_enable eq "free"} {
+  puts $output "shift is read with scan_en free, as the flow repairs it"
+}
+set_mode func
+
 # hold buffers and worst slack
 set hold_buffers 0
 foreach inst [$block getInsts] {
@@ -105,9 +149,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts $output "hold buffers $hold_buffers"
-sta::redirect_string_begin
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-puts $output "func: [string map {\n { }} [string trim [sta::redirect_string_end]]]"
+foreach mode $modes {
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -scenes ${mode}_[lindex $corners 0]]
+    lappend slacks $delay [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts $output "$mode: worst slack [join $slacks { }]"
+}
 close $output
 puts "clock report: $report_file"

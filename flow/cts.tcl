@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/scan_trace.tcl
+source $flow_dir/clock_sizing.tcl
 
 # the tree and the macro clocks are timed in the functional mode alone
 open_stage place_detail 0 [lindex $modes 0]
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew
 propagate_clocks [lindex $modes 0]
 estimate_parasitics -placement
 
@@ -30,6 +31,10 @@ proc clock_arrival {iterm} {
   set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == $name"]
   return [get_property $pin arrival_max_rise]
 }
+
+set register_pins [dict keys [register_ancestors [lindex $scan_clocks 0]]]
+puts [format "cts: %s register spread %.1f ps after the tree" [lindex $scan_clocks 0] \
+  [lindex [register_extremes $register_pins] 0]]
 
 # clock buffer outputs by branch
 set tree_drivers [dict create]
@@ -380,6 +385,16 @@ global_connect
 estimate_parasitics -placement
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
+
+# register balance
+# The macro chains load the tree where they tap it, and legalizing moves the
+# tree cells, which together spread the registers by a few ps more. The
+# spread is taken in again by resizing tree cells.
+estimate_parasitics -placement
+lassign [balance_registers [lindex $scan_clocks 0] {estimate_parasitics -placement}] before after changed
+puts [format "cts: %s register spread %.1f ps after the macro clocks, %.1f ps after resizing %d tree cells" \
+  [lindex $scan_clocks 0] $before $after [dict size $changed]]
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -390,7 +405,26 @@ foreach entry $macro_targets {
     [[$pin getInst] getName] [clock_arrival $pin] $target [expr {[clock_arrival $pin] - $target}] \
     $tapped($name) [llength [lindex $chains($name) 0]]]
 }
+
+# register spread on placement estimates
+# Every flop of the core clock counts, behind a gate or not.
+set gates [dict create]
+set gated 0
+foreach inst [clock_flops [lindex $scan_clocks 0]] {
+  set gate [lindex [flop_branch $inst] 1]
+  if {$gate ne "-"} {
+    dict set gates $gate 1
+    incr gated
+  }
+}
+lassign [register_extremes $register_pins] spread earliest latest
+puts [format "cts: %s register spread %.1f ps (%.1f to %.1f ps) over %d flops, %d of them behind %d gates, limit %.0f ps" \
+  [lindex $scan_clocks 0] $spread $earliest $latest [llength $register_pins] $gated [dict size $gates] \
+  $register_spread_limit]
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+if {$spread > $register_spread_limit} {
+  error "cts: register spread over its limit"
+}
 save_stage cts

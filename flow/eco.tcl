@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] settings.tcl]
 # some ends lose it once the wires are drawn. Here the routed block is
 # timed with its extracted parasitics, the ends short of the margin get
 # delay cells, and only the nets that changed are routed again.
-open_stage route_detail 1
+open_stage clock_balance 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the extraction is read after the incremental route begins, which would
 # otherwise time the block on its global routes
 global_route -start_incremental
-read_spef $out_dir/route_detail.spef
+read_spef $out_dir/clock_balance.spef
 report_worst_slack -min
 report_tns -min
 unset_dont_use $hold_cells

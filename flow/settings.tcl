@@ -28,6 +28,7 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
 set corners {ss ff}
 set site asap7sc7p5t
+set row_height 0.27
 
 # cell choices
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
@@ -40,9 +41,24 @@ foreach flavor {L SL} {
   }
 }
 
-# floorplan sizes
+# outline
+# The width is held, so that the macro rows, the M7 bands and the bump columns
+# stay. The height is set by hand, or as auto from the routed area of cells,
+# taps and macros at the target utilization, in whole rows.
 set core_width 276.0
-set core_height 200.0
+set core_height auto
+set target_utilization 0.53
+# cells, taps and macros of the first routed pass of the gated design, in um2
+set routed_area 28324.0
+proc core_height_for {area} {
+  global target_utilization core_width row_height
+  return [expr {ceil($area / $target_utilization / $core_width / $row_height) * $row_height}]
+}
+if {$core_height eq "auto"} {
+  set core_height [core_height_for $routed_area]
+}
+
+# floorplan sizes
 set core_margin 2.16
 set macro_halo 2.0
 set macro_gap 1.5
@@ -94,11 +110,26 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # leaf clusters of at most 20 um keep the leaf wires short, whose routing
 # spread the register arrivals to 26 ps with the default clusters
 set clock_cluster_diameter 20.0
+# Unbounded, the tree builder spends skew on timing, and behind the clock
+# gates that spread the registers over 35 ps before routing.
+set clock_max_skew 15.0
 set clock_wire_layer M5
 set macro_clock_lead 50.0
 set macro_lead_window {30.0 70.0}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_segment 80.0
+set register_spread_limit 25.0
+# sizes that the clock balance steps through, after the tree and once routed,
+# up to two sizes at a step
+set clock_size_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+set clock_balance_rounds 60
+set clock_balance_gain 0.05
+set clock_balance_extremes 4
+set clock_balance_margin 2.0
+set clock_balance_reach 2
 
 # timing repair
 set setup_margin 0.0
@@ -108,6 +139,11 @@ set hold_margin 8.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_fanout 24
 set slvt_share_limit 0.32
+# Shift is read with scan enable free rather than held at 1. OpenSTA stops the
+# clock at a gate whose test enable is held (the router's own timer does not),
+# and hold repair on that reading would miss the registers behind the gates.
+# Sign-off holds it at 1.
+set shift_scan_enable free
 
 # routing layers
 set signal_layers M2-M7
@@ -150,9 +186,11 @@ proc read_modes {built {modes {}}} {
     set modes $::modes
   }
   set ::clock_tree_built $built
+  set ::free_scan_enable [expr {$::shift_scan_enable eq "free"}]
   foreach mode $modes {
     read_sdc -mode $mode $sdc_dir/$mode.sdc
   }
+  unset ::free_scan_enable
   foreach mode $modes {
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner)

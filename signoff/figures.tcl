@@ -66,6 +66,9 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 figure utilization_pct [format %.2f $utilization] "53 +/- 1" [expr {abs($utilization - 53.0) <= 1.0}]
+set routed_area [expr {$cell_area + $macro_area}]
+figure routed_area_um2 [format %.0f $routed_area] none record
+figure core_height_at_target_um [format %.2f [core_height_for $routed_area]] none record
 
 # threshold flavors
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
@@ -74,12 +77,24 @@ figure slvt_share_pct [format %.2f $slvt_share] "<= 32" [expr {$slvt_share <= 32
 # scan chains
 set lengths {}
 set broken {}
+set lockup_total 0
+set unlatched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [walk_chain $chain] elements lockups status
   set length 0
+  set previous {}
+  incr lockup_total $lockups
   foreach element $elements {
-    if {[lindex $element 0] eq "flop"} {
+    lassign $element kind inst
+    if {$kind eq "lockup"} {
+      set previous {}
+    } elseif {$kind eq "flop"} {
       incr length
+      set branch [flop_branch $inst]
+      if {$previous ne "" && $branch ne $previous} {
+        incr unlatched
+      }
+      set previous $branch
     }
   }
   if {$status ne "ok"} {
@@ -91,6 +106,7 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 figure scan_chains [llength $lengths] "16 unbroken" [expr {[llength $lengths] == 16 && ![llength $broken]}]
 figure scan_length_spread $spread "<= 2" [expr {$spread <= 2}]
 figure scan_length_range "[tcl::mathfunc::min {*}$lengths]-[tcl::mathfunc::max {*}$lengths]" "none" record
+figure scan_lockups "$lockup_total, $unlatched unlatched" "a latch at every branch change" [expr {$unlatched == 0}]
 
 # clock skew and insertion delay at SS
 # report text is parsed, so a line that does not read as expected fails the figure.
@@ -125,15 +141,46 @@ foreach inst [$block getInsts] {
 figure hold_buffers $hold_buffers none record
 
 # register arrival spread by domain
+# Every flop of the clock counts, behind a clock gate or not, so the timer's
+# clocked pins are held against the flops that the netlist traces to its port.
+set spread_limits [list clk $register_spread_limit]
+set traced [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [pin_of $inst CLK]
+  set master [[$inst getMaster] getName]
+  if {$clock_pin eq "" || !([string match DFF* $master] || [string match SDF* $master])} {
+    continue
+  }
+  lassign [flop_branch $inst] root gate
+  dict incr traced $root,[expr {$gate eq "-" ? "free" : "gated"}]
+}
 foreach clock {clk clk_ring tck} {
+  set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"]
+  set gated 0
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[lindex [flop_branch $inst] 1] ne "-"} {
+      incr gated
+    }
+  }
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -edge_triggered] -filter "name == CLK"] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  if {[llength $arrivals]} {
-    figure register_spread_${clock}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]] none record
-  } else {
+  set expected_gated [expr {[dict exists $traced $clock,gated] ? [dict get $traced $clock,gated] : 0}]
+  set expected [expr {$expected_gated + ([dict exists $traced $clock,free] ? [dict get $traced $clock,free] : 0)}]
+  figure register_pins_$clock "[llength $pins], $gated gated" "$expected, $expected_gated gated" \
+    [expr {[llength $pins] == $expected && $gated == $expected_gated}]
+  if {![llength $arrivals]} {
     figure register_spread_${clock}_ps unread none 0
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {[dict exists $spread_limits $clock]} {
+    set limit [dict get $spread_limits $clock]
+    figure register_spread_${clock}_ps [format %.1f $spread] "<= $limit" [expr {$spread <= $limit}]
+  } else {
+    figure register_spread_${clock}_ps [format %.1f $spread] none record
   }
 }
 
