@@ -21,7 +21,8 @@ export FLOW_OUT := $(abspath $(flow_dir))
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
-        check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates power ci clean FORCE
+        check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates power \
+        clock-report ci equiv-release clean FORCE
 all: final
 
 # content stamps
@@ -44,7 +45,7 @@ synth: $(netlist)
 
 # layout stages
 stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \
-          route_global route_detail eco final
+          route_global route_detail clock_balance eco final
 previous_floorplan := $(synth_dir)/inputs
 previous_pdn := $(flow_dir)/floorplan
 previous_scan_swap := $(flow_dir)/pdn
@@ -55,9 +56,10 @@ previous_cts := $(flow_dir)/place_detail
 previous_repair := $(flow_dir)/cts
 previous_route_global := $(flow_dir)/repair
 previous_route_detail := $(flow_dir)/route_global
-previous_eco := $(flow_dir)/route_detail
+previous_clock_balance := $(flow_dir)/route_detail
+previous_eco := $(flow_dir)/clock_balance
 previous_final := $(flow_dir)/eco
-stage_includes := flow/settings.tcl flow/scan_trace.tcl
+stage_includes := flow/settings.tcl flow/scan_trace.tcl flow/clock_sizing.tcl
 
 $(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))
 $(foreach stage,$(filter-out floorplan,$(stages)),$(eval $(flow_dir)/$(stage).odb: | $(previous_$(stage)).odb))
@@ -72,7 +74,7 @@ $(flow_dir)/%.odb: $(flow_dir)/%.sha
 floorplan: $(flow_dir)/pdn.odb
 place: $(flow_dir)/place_detail.odb
 cts: $(flow_dir)/repair.odb
-route: $(flow_dir)/route_detail.odb
+route: $(flow_dir)/clock_balance.odb
 
 # stream out
 gds := $(flow_dir)/invermere_me.gds
@@ -220,6 +222,20 @@ check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
 	  FIGURES_SPEF=$(abspath $(checks_dir))/late/late_macro_clock.spef \
 	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/late/figures.log) > $(checks_dir)/late/figures.out 2>&1
 	grep -h '^FIGURE macro_lead_ps.*FAIL' $(checks_dir)/late/figures.out
+	mkdir -p $(checks_dir)/gated
+	tclsh tests/cases/gated_clock_damage.tcl $(figures_spef) $(checks_dir)/gated/late_gate_clock.spef
+	! FLOW_OUT=$(abspath $(check_flow)) FIGURES_SOURCES=$(abspath $(figures_sources)) FIGURES_REPORTS=$(abspath $(checks_dir))/gated \
+	  FIGURES_SPEF=$(abspath $(checks_dir))/gated/late_gate_clock.spef \
+	  $(call route_stage,signoff/figures.tcl,$(checks_dir)/gated/figures.log) > $(checks_dir)/gated/figures.out 2>&1
+	grep -h '^FIGURE register_spread_clk_ps.*FAIL' $(checks_dir)/gated/figures.out
+
+# clock report at SS on a saved stage: macro leads, register arrivals by
+# domain and the worst clock gate enable of each mode
+clock_stage ?= final
+clock-report: $(flow_dir)/$(clock_stage).odb
+	CLOCK_STAGE=$(clock_stage) $(call route_stage,flow/clock_report.tcl,$(flow_dir)/clock_report_$(clock_stage).log) \
+	  > $(flow_dir)/clock_report_$(clock_stage).out 2>&1 || { tail -n 20 $(flow_dir)/clock_report_$(clock_stage).out; exit 1; }
+	cat $(flow_dir)/clock_$(clock_stage)_ss.rpt
 
 # logic power at TT on the final netlist's own activity
 # The workload runs twice with one seed. The first run gives the busy window,
@@ -388,7 +404,26 @@ ci:
 	signoff run signoff/invermere_me.toml --early $(flow_dir)/place_detail.def --out $(ci_dir)/early
 	CHECK_STAGE=place_detail $(call route_stage,flow/check_floorplan.tcl,$(ci_dir)/check_floorplan.log)
 
+# equivalence with release 1.0
+# Each unit that the gating changed is proved against its release 1.0 text,
+# and a copy of the BIST unit with its address gate held open must be found
+# unequal. The whole netlists are then proved against release 1.0.
+release_rtl ?= f47858a
+release_dir := $(build)/release_equivalence
+release_fault_unit ?= mbist
+release_fault_gate ?= u_gate_address.u_cell
+
+equiv-release: $(netlist) $(flow_dir)/place_detail.v
+	mkdir -p $(release_dir)
+	$(call prove_units,$(release_rtl),$(release_dir)/units,$(LANES))
+	status=0; EQUIV_UNITS=$(release_fault_unit) EQUIV_OPEN_GATE=$(release_fault_gate) \
+	  $(call prove_units,$(release_rtl),$(release_dir)/fault,$(LANES)) > $(release_dir)/fault.log 2>&1 \
+	  || status=$$?; cat $(release_dir)/fault.log; test $$status -eq 1
+	grep -q '^$(release_fault_unit) *release *exit 1 ' $(release_dir)/fault.log
+	EQUIV_REFERENCE=$(release_rtl) $(call prove_equal,$(netlist),$(release_dir)/synth,$(LANES))
+	EQUIV_REFERENCE=$(release_rtl) $(call prove_equal,$(flow_dir)/place_detail.v,$(release_dir)/place_detail,$(LANES))
+
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir)
 
 FORCE:
