@@ -1108,7 +1108,10 @@ RTL freeze
 
 The release 1.0 RTL was frozen at commit 975fb9d, and the outline above
 was fixed with it. Clock gating changes the RTL, so release 1.1 declares
-RTL freeze again once the gated design has passed a first full layout,
-and its outline is then fixed from that routed area (section Outline). A
+RTL freeze again once the gated design has passed a first full layout.
+The release 1.1 RTL is frozen at commit 10a8100. Its first routed pass
+(run gated_first_pass) had 28,324 um2 of cells, taps and macros, which at
+53% utilization and a 276 um core width gives a core height of 193.86 um
+in whole rows (section Outline). A
 later change to the RTL must give its reason from a sign-off report, a
 review case or a failing test.
