@@ -158,7 +158,7 @@ check-lef: $(views_lef)
 # sign-off
 # signoff_flags=--release runs the same check with the release bars
 signoff_flags ?=
-signoff: final views check-scan check-bist check-reset check-figures check-lef
+signoff: final views check-scan check-bist check-reset check-figures check-lef check-gating power
 	signoff run signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 
