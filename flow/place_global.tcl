@@ -48,6 +48,7 @@ lappend mouths [create_blockage -region [list $corridor_left $south_top \
   [expr {$corridor_left + $corridor_width}] $north_bottom] -max_density $mouth_density]
 
 global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $place_routing_target \
   -pad_left $cell_padding -pad_right $cell_padding
 
 foreach blockage $mouths {

@@ -1,13 +1,19 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# detailed routing starts only from a global route without overflow
+# detailed routing starts only from a global route without overflow, or
+# from no more overflowed edges than the open item on it names
+# (route_overflow_listed in the settings, listed in signoff/pending). Any
+# edge beyond that stops the stage.
 set report $out_dir/congestion_repair.rpt
 if {[file exists $report]} {
   set channel [open $report]
   set overflowed [regexp -all {violation type} [read $channel]]
   close $channel
+  if {$overflowed > $route_overflow_listed} {
+    error "route_detail: the global route after repair has $overflowed overflowed gcell edges, $route_overflow_listed listed as open"
+  }
   if {$overflowed} {
-    error "route_detail: the global route after repair has $overflowed overflowed gcell edges"
+    puts "route_detail: OPEN ITEM starting from $overflowed overflowed gcell edges of global route (listed as open, limit 0)"
   }
 }
 

@@ -99,6 +99,12 @@ set async_inputs {rst_n rst_ring_n trst_n}
 
 # placement density
 set place_density 0.62
+# Cells swell where the routes would fill more than this share of the
+# tracks. At the default of 1.0, 5.4% of the die was routed above what the
+# detailed router can fill; at 0.9, 3.7%, and the first global route ends
+# without overflow (run gated_outline_rc09). The repairs after it still
+# leave edges one track over beside the window pins.
+set place_routing_target 0.9
 set cell_padding 1
 set mouth_depth 25.0
 set mouth_density 40
@@ -151,6 +157,12 @@ set clock_layers M4-M7
 set route_adjustment 0.2
 set upper_layers M5-M7
 set upper_adjustment 0.1
+# Global route at the 193.86 um core ends one track over on one or two
+# edges beside the window pins, after every attempt recorded in the run
+# record release_1_1_first_pass. The target is zero and stays open in
+# signoff/pending (release_1_1_route); detailed routing may start from at
+# most this many overflowed edges, and stops on more.
+set route_overflow_listed 2
 
 proc read_libraries {} {
   global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files

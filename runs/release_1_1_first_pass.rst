@@ -78,10 +78,94 @@ overflowed edge is horizontal, capacity 5 and usage 6, at (128.25, 29.07)
 um. The run stopped there, so this outline has no routed database, no
 sign-off run and no power, drop or hold figures at FF.
 
-Not run
--------
+Global route at the new outline
+-------------------------------
 
-Detailed routing at the new outline, the hand-off views, ``make signoff``
-and the release run, ``make power`` on a gated database and the netlist
-checks on a gated final netlist from the committed flow. The overflow was
-not worked on at this outline.
+Each attempt ran the committed stages from the one it changed up to global
+route, on 4 threads. Overflow is counted in the global router's congestion
+reports, before the repairs on global routes (first) and after them
+(after repair). "Above 100%" is the router's share of the die routed above
+what the detailed router can fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change, and the reason for it
+     - first
+     - after repair
+     - above 100%
+   * - ``gated_outline_1``
+     - none (commit 0402905)
+     - 1 edge
+     - 1 edge, M6 at (128.25, 29.07) um, at u_win_l1_b2's write pins
+     - 5.4%
+   * - ``gated_outline_iter``
+     - 100 rounds of congestion removal in place of 21 (the router had
+       stopped early); global route only, on the same placement
+     - 1 edge
+     - not run
+     - 5.4%
+   * - ``gated_outline_channels``
+     - window channels kept free of cells for global placement, because
+       aligner registers stood in a channel at the write pins
+     - 2 edges
+     - not read (the next run replaced the report)
+     - 6.8%, and setup -12.8 ps
+   * - ``gated_outline_bus``
+     - a buffer for each channel and bit of the window write bus, placed
+       by the placer, because each bit ran over the banks on M6 at the
+       height of the pins
+     - 1 edge
+     - 1 edge, in the aligner at (67.83, 111.72) um
+     - 5.8%
+   * - ``gated_outline_bus_mouth``
+     - the same buffers fixed at the channel mouths, packed in six rows,
+       because left free they stood beside the pins and the bus still
+       crossed the banks between them
+     - 3 edges
+     - 33 edges, at the mouths
+     - 5.6%
+   * - ``gated_outline_bus_spread``
+     - the same, eight buffers a row over 32 rows
+     - 3 edges
+     - 34 edges, at the mouths
+     - 5.6%
+   * - ``gated_outline_rc09``
+     - placement swells cells where routes fill 90% of the tracks rather
+       than 100%, to leave the repairs room
+     - 0 edges
+     - 2 edges, vertical, capacity 22 and usage 23, at the south-east
+       corner of u_win_l0_b0 where its read bus leaves the channel
+     - 3.7%
+   * - ``gated_outline_rc09_fresh``
+     - a full global route after the repairs in place of the incremental
+       one, on the same database
+     - n/a
+     - 1 edge, at the same corner
+     - 4.0%
+   * - ``gated_outline_rc09_bus``
+     - the 90% target with the placer's window write buffers
+     - 1 edge
+     - 3 edges
+     - 5.4%
+   * - ``gated_outline_rc09_root``
+     - the 90% target with the wider clock spacing on the trunk alone,
+       since the gated tree has twice the clock nets
+     - 1 edge
+     - 1 edge, at the same corner
+     - 3.8%, and the ``clk`` register spread after the tree rose from
+       16.4 to 23.9 ps (limit 25)
+
+Every edge left is one track over, and the router reports free tracks on
+each. The cause seen in every run is the window banks' pins: 256 read and
+256 write pins on each bank's channel side take one M4 track each, and
+their wires crowd the channel mouths and the rows above and below the pin
+bands. The window buses, the tree and the repairs after it put the last
+track over at varying places. The write bus buffers moved the crowding
+into the mouths and were dropped, as was the trunk-only spacing for its
+register spread. The flow keeps the 90% placement target, which gave the
+least crowded die, and the target of zero overflow stays open
+(signoff/pending, row release_1_1_route). Detailed routing is allowed to
+start from at most two overflowed edges (``route_overflow_listed`` in the
+flow settings) and stops on more.
