@@ -21,7 +21,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
-        check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates power \
+        check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
         clock-report ci equiv-release clean FORCE
 all: final
 
@@ -293,7 +293,7 @@ gate_ungated_file ?= cand_lane.sv
 gate_reset_file ?= refine_ctrl.sv
 bist_cycles ?= 2564
 
-check-gating: check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates
+check-gating: check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle
 
 # the probes are written again whenever the RTL or netlist they come from changes
 $(gates_dir)/rtl/inputs.sha: FORCE
@@ -389,6 +389,23 @@ check-scan-gates: $(check_cells) $(scan_def) $(gates_dir)/final/gates.txt
 	! $(call check_simulate_netlist,$(gates_dir)/scan_cut.f,scan_shift_tb,+scan_def=$(scan_def),$(gates_dir)/scan_cut.log)
 	grep -m 1 'SCAN SHIFT FAIL' $(gates_dir)/scan_cut.log
 	grep -h '^chain\|^SCAN' $(gates_dir)/scan.log
+
+# every clock gate's enable known through the idle window of make power, on
+# the final netlist, and the check failing with one enable made unknown
+check-gate-idle: $(check_cells) $(check_flow)/final.v $(gates_dir)/final/gates.txt
+	mkdir -p $(gates_dir)/idle
+	printf '%s\n' +incdir+tests/netlist $(power_idle_files) $(gates_dir)/final/gate_idle_known.sv > $(gates_dir)/idle/known.f
+	$(call check_simulate_netlist,$(gates_dir)/idle/known.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	  +activity_file=$(abspath $(gates_dir))/idle/known.vcd,$(gates_dir)/idle/known.log)
+	rm -f $(gates_dir)/idle/known.vcd
+	grep -h '^IDLE PASS' $(gates_dir)/idle/known.log
+	grep -h '^GATES IDLE PASS' $(gates_dir)/idle/known.log
+	printf '%s\n' +incdir+tests/netlist $(power_idle_files) $(gates_dir)/final/gate_idle_known.sv \
+	  $(gates_dir)/final/gate_idle_unknown.sv > $(gates_dir)/idle/unknown.f
+	! $(call check_simulate_netlist,$(gates_dir)/idle/unknown.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	  +activity_file=$(abspath $(gates_dir))/idle/unknown.vcd,$(gates_dir)/idle/unknown.log)
+	rm -f $(gates_dir)/idle/unknown.vcd
+	grep -h '^GATES IDLE FAIL' $(gates_dir)/idle/unknown.log
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb

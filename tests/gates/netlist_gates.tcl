@@ -232,6 +232,37 @@ if {$largest ne ""} {
 }
 write_module [file join $output gate_stuck_open.sv] gate_stuck_open gate_traffic_tb $lines
 
+# idle power: every gate's enable must be known through the idle window, or
+# its branch's figure rests on an unknown clock; the count of gates that
+# open in the window is printed too
+set count [llength $gates]
+set lines [list "  bit unknown_seen \[$count\];" "  bit open_seen \[$count\];" \
+  "  always @(posedge idle_activity_tb.clk) begin" "    if (idle_activity_tb.recording) begin"]
+set index 0
+foreach gate $gates {
+  set ena [reference [lindex $gate 0] ENA]
+  lappend lines "      if (\$isunknown($ena)) unknown_seen\[$index\] = 1'b1; else if ($ena) open_seen\[$index\] = 1'b1;"
+  incr index
+}
+lappend lines "    end" "  end" "" "  final begin" "    int unknown = 0;" "    int opened = 0;"
+lappend lines "    foreach (unknown_seen\[i\]) begin" "      unknown += unknown_seen\[i\];" "      opened += open_seen\[i\];" "    end"
+set index 0
+foreach gate $gates {
+  lappend lines "    if (open_seen\[$index\]) \$display(\"gate opened in the idle window: [string trimleft [lindex $gate 0] \\]\");"
+  incr index
+}
+lappend lines "    if (unknown == 0)"
+lappend lines "      \$display(\"GATES IDLE PASS: $count clock gates, every enable known in the window, %0d of them opened\", opened);"
+lappend lines "    else"
+lappend lines "      \$display(\"GATES IDLE FAIL: %0d of $count clock gates with an unknown enable in the window\", unknown);"
+lappend lines "  end"
+write_module [file join $output gate_idle_known.sv] gate_idle_known idle_activity_tb $lines
+
+# the same with the largest gate's enable made unknown, which must fail
+set lines [list "  initial begin" "    wait (idle_activity_tb.recording === 1'b1);" \
+  "    force [reference $largest ENA] = 1'bx;" "  end"]
+write_module [file join $output gate_idle_unknown.sv] gate_idle_unknown idle_activity_tb $lines
+
 puts "netlist_gates: [llength $gates] gates, $gated_flops gated flops, $problems gates with no flop, an unknown clock or an inverted branch"
 puts "netlist_gates: written to $output"
 if {$problems} {
