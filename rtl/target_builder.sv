@@ -267,9 +267,14 @@ module target_builder (
   logic [255:0]     first_segment [PATHS];
   logic [32:0][7:0] lower [PATHS];
 
+  // Each path's registers are declared in its own generate block, since
+  // they take different gated clocks: an unpacked array whose elements are
+  // clocked apart is read as a memory with clashing write clocks.
   for (genvar path = 0; path < PATHS; path++) begin : g_path
-    logic first_segment_clk;
-    logic lower_clk;
+    logic             first_segment_clk;
+    logic             lower_clk;
+    logic [255:0]     first_segment_q;
+    logic [32:0][7:0] lower_q;
 
     clock_gate u_gate_first_segment (
       .clk(clk),
@@ -286,12 +291,15 @@ module target_builder (
     );
 
     always_ff @(posedge first_segment_clk)
-      first_segment[path] <= arriving[path];
+      first_segment_q <= arriving[path];
 
     // The second segment is aligned straight from the macro output to
     // save a 512-bit holding register.
     always_ff @(posedge lower_clk)
-      lower[path] <= align_row({second_segment[path], first_segment[path]}, column[path][4:0]);
+      lower_q <= align_row({second_segment[path], first_segment_q}, column[path][4:0]);
+
+    assign first_segment[path] = first_segment_q;
+    assign lower[path]         = lower_q;
   end
 
   // Horizontal results are kept per column group, so the next block row
@@ -312,7 +320,8 @@ module target_builder (
 
   // upper rows
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic upper_blend_clk;
+    logic             upper_blend_clk;
+    logic [7:0][9:0]  upper_blend_q [PATHS];
 
     clock_gate u_gate_upper_blend (
       .clk(clk),
@@ -323,7 +332,11 @@ module target_builder (
 
     always_ff @(posedge upper_blend_clk)
       for (int path = 0; path < PATHS; path++)
-        upper_blend[path][group] <= row_blend[path];
+        upper_blend_q[path] <= row_blend[path];
+
+    for (genvar path = 0; path < PATHS; path++) begin : g_path
+      assign upper_blend[path][group] = upper_blend_q[path];
+    end
   end
 
   // vertical interpolation
