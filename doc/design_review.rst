@@ -186,8 +186,9 @@ Clock gating review
      - BIST through the TAP on RTL (``test=bist``, ``test=tap
        +faulty_macro=u_cur_0``) and on the final netlist
        (``check-bist``), with and without a faulty macro, exact fail bits
-       and 2,564 cycles; reset of each domain alone reaching the gated
-       banks (planned)
+       and 2,564 cycles; ``check-bist-gates`` on the final netlist, which
+       must fail with the BIST engine's gates forced open; reset of each domain alone reaching the
+       gated banks (``check-gate-reset``)
    * - R16
      - If the tree is not balanced through the gates, a gated flop is
        clocked 45 to 130 ps after an ungated one at SS (an ICGx1 driving
@@ -199,9 +200,10 @@ Clock gating review
      - The tree is balanced through the gates. The ``clk`` register
        spread over every register clock pin, gated or not, is held to
        25 ps at SS on the routed database and checked after the tree.
-     - figures check of the ``clk`` register spread at 25 ps (planned);
-       worst setup and hold of every mode in the release 1.1 sign-off
-       run (planned)
+     - figures check of the ``clk`` register spread at 25 ps, on the
+       tree stage and the final database (``check-figures``, seen to fail
+       on a damaged SPEF); worst setup and hold of every mode in the
+       release 1.1 sign-off run (``runs/release_1_1.rst``)
    * - R17
      - If the area recovered by gating is taken from the width with the
        core height held, a cut of only 360 um2 of routed area brings the
@@ -214,7 +216,7 @@ Clock gating review
        out of the height of the middle band.
      - floorplan check in CI (outline, bands, pin sides); sign-off IR
        with the recorded bump sources in the release 1.1 sign-off run
-       (planned)
+       (``runs/release_1_1.rst``)
    * - R18
      - Line buffer rows gated outside a pass miss the rows preloaded
        before the pass, so pass 0 of a later step computes SADs on the
@@ -226,7 +228,8 @@ Clock gating review
      - the release 1.0 bench unchanged on RTL and netlists (sign-off
        bench and gatesim); the per-bank argument in the gate table
        (Invermere-ME specification, section Clock gating); gate hold
-       under traffic, every gate seen open and closed (planned)
+       under traffic, every gate seen open and closed
+       (``check-gate-hold``)
    * - R19
      - A lane with no candidate in the third pass, if gated, stops for a
        third of the bench's busy window, and the power behind the IR
@@ -234,5 +237,6 @@ Clock gating review
      - low
      - Removed with R18. No gate has a new idle term, so every lane runs
        through the busy window as in release 1.0.
-     - busy-window power in the release 1.1 sign-off run, compared with
-       release 1.0 (planned)
+     - busy-window power in the release 1.1 sign-off run and logic power
+       by ``make power``, compared with release 1.0
+       (``runs/release_1_1.rst``)

@@ -1114,4 +1114,10 @@ The release 1.1 RTL is frozen at commit 10a8100. Its first routed pass
 53% utilization and a 276 um core width gives a core height of 193.86 um
 in whole rows (section Outline). A
 later change to the RTL must give its reason from a sign-off report, a
-review case or a failing test.
+review case or a failing test. One such change followed, at commit 833c5f2:
+sign-off's RTL check could not read three register arrays of the target
+builder whose elements take different gated clocks (``first_segment``,
+``lower``, ``upper_blend``), so each path's or group's registers are
+declared in its own generate block. Function, gates and the synthesized
+cell count (68,542) are unchanged, so the outline stands. The release 1.1
+RTL is the RTL of commit 833c5f2.
