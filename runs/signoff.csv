@@ -5,16 +5,16 @@ invermere_me,bench_jobs_per_us,0.7688
 invermere_me,bench_loop_cycles,14
 invermere_me,bench_mbist_cycles,2564
 invermere_me,bench_step_cycles,192
-invermere_me,cell_area_um2,13610.1
-invermere_me,core_area_um2,55143.6
-invermere_me,die_area_um2,57275
-invermere_me,excepted_endpoints,2270
+invermere_me,cell_area_um2,12498.5
+invermere_me,core_area_um2,53504.2
+invermere_me,die_area_um2,55553.8
+invermere_me,excepted_endpoints,2274
 invermere_me,exceptions,16
-invermere_me,hold_slack_ns,0.003088
+invermere_me,hold_slack_ns,0.008132
 invermere_me,max_delays_ns,0.943
 invermere_me,period_ns,0.943
-invermere_me,power_mw,114.838
-invermere_me,setup_slack_ns,0.051362
-invermere_me,synth_cells,83193
-invermere_me,timed_endpoints,121351
-invermere_me,wire_length_um,1.11816e+06
+invermere_me,power_mw,103.363
+invermere_me,setup_slack_ns,0.086657
+invermere_me,synth_cells,68530
+invermere_me,timed_endpoints,124983
+invermere_me,wire_length_um,1.03563e+06
