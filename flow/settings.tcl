@@ -157,12 +157,13 @@ set clock_layers M4-M7
 set route_adjustment 0.2
 set upper_layers M5-M7
 set upper_adjustment 0.1
-# Global route at the 193.86 um core ends one track over on one or two
-# edges beside the window pins, after every attempt recorded in the run
-# record release_1_1_first_pass. The target is zero and stays open in
-# signoff/pending (release_1_1_route); detailed routing may start from at
-# most this many overflowed edges, and stops on more.
-set route_overflow_listed 2
+# Overflowed global route edges that detailed routing may start from. The
+# target is none. At the 193.86 um core the design of commit cc0390a ended
+# with two edges one track over after every attempt in the run record
+# release_1_1_first_pass, and this was 2 then; the release 1.1 design ends
+# without overflow in both passes, so it is none again. An overflow that
+# returns is to be listed in signoff/pending before this is raised.
+set route_overflow_listed 0
 
 proc read_libraries {} {
   global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files

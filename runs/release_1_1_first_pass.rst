@@ -165,7 +165,17 @@ bands. The window buses, the tree and the repairs after it put the last
 track over at varying places. The write bus buffers moved the crowding
 into the mouths and were dropped, as was the trunk-only spacing for its
 register spread. The flow keeps the 90% placement target, which gave the
-least crowded die, and the target of zero overflow stays open
-(signoff/pending, row release_1_1_route). Detailed routing is allowed to
-start from at most two overflowed edges (``route_overflow_listed`` in the
-flow settings) and stops on more.
+least crowded die. Commit cc0390a let detailed routing start from at most
+two overflowed edges (``route_overflow_listed`` in the flow settings) and
+listed the overflow as open. That run (``release_1_1_try``, a fresh clone
+at cc0390a) routed with 0 violations from its two edges.
+
+Commit 833c5f2 then declared three register arrays of the target builder
+in generate blocks, for sign-off's RTL check; the netlist is the same but
+for those registers' names, and placement changed with them. The same flow
+on it (run ``release_1_1_try2``, a fresh clone at 7d028b5, and the release
+run) ended without overflow in both passes, with 3.9% of the die
+above what detailed routing fills, so ``route_overflow_listed`` is 0 again
+and detailed routing starts only from a global route without overflow.
+The margin is small: another placement of the same design brought back
+edges one track over.
