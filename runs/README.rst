@@ -93,6 +93,37 @@ of each run that decided something is beside this table.
      - 0
      - 52.6%
 
+   * - `gated_outline_1`_
+     - gated, 68,542 cells
+     - 276 x 193.86
+     - global route
+     - +38.1
+     - 0
+     - +8.8
+     - 1
+     - not run
+     - 52.6%
+   * - `release_1_1_try`_
+     - gated, 68,530 cells
+     - 276 x 193.86
+     - GDS, views, sign-off
+     - +33.7
+     - 0
+     - +8.6
+     - 2
+     - 0
+     - 52.1%
+   * - `release_1_1`_
+     - gated, 68,530 cells
+     - 276 x 193.86
+     - GDS, views, sign-off
+     - +77.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 52.5%
+
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
 .. _three_lanes_276: three_lanes_276.rst
@@ -100,6 +131,9 @@ of each run that decided something is beside this table.
 .. _final: final.rst
 .. _release_candidate: hold_eco.rst
 .. _release_1_0: release_1_0.rst
+.. _gated_outline_1: release_1_1_first_pass.rst
+.. _release_1_1_try: release_1_1.rst
+.. _release_1_1: release_1_1.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
@@ -119,5 +153,10 @@ the hold ECO and the paths that limit the clock) are recorded in
 .. _netlist_checks: netlist_checks.rst
 
 The synthesis runs that set the lane count are in `trial_synthesis`_.
+The first layouts of the gated design and the attempts on its global
+route overflow are in ``release_1_1_first_pass.rst``, and its logic power
+in ``power_release_1_0.rst`` and ``power_release_1_1.rst``. For release
+1.1, ``signoff.csv`` was renewed by a run of its own with ``--record``
+(``release_1_1.rst``).
 
 .. _trial_synthesis: trial_synthesis.rst

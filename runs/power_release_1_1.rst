@@ -2,7 +2,7 @@ power_release_1_1
 =================
 
 Logic power of release 1.1 at TT, without the twelve macros, from ``make
-power`` inside the release run (``release_1_1.rst``, commit 7d028b5), on
+power`` inside the release run (``release_1_1.rst``, commit 77a72b3), on
 that run's routed database, its final netlist and its hand-off SPEF. The
 method is the one of release 1.0 (``power_release_1_0.rst``): the busy
 figure over the workload's window, the idle figure over 4,242 core cycles
