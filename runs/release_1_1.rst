@@ -64,7 +64,14 @@ Layout
 
 Global route ended without overflow after the tree and after the repairs
 on global routes, with 3.9% of the die above what the detailed router can
-fill; detailed routing ended with 0 violations.
+fill; detailed routing ended with 0 violations. The incremental global
+routes of the later stages on the routed database (clock balance and hold
+ECO, ``congestion_balance.rpt`` and ``congestion_eco.rpt``) each reported
+3 edges one track over at the west pin edge of ``u_win_l1_b1`` (capacity 1
+to 2, on the few nets those stages touched), with the router's layer
+adjustments not set in those stages; their detailed routing ended with 0
+violations. The flow checks overflow only ahead of the first detailed
+route.
 
 Clock gates and clock tree
 --------------------------
