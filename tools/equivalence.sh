@@ -5,6 +5,9 @@ netlist=$(realpath "$1")
 work=$2
 lanes=$3
 project=$(pwd)
+# reference RTL folder and the synthesis folder whose stages guide the proof
+reference_dir=$(realpath "${4:-$project/rtl}")
+synth_dir=$(realpath "${5:-$project/build/synth}")
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 verilog_dir=$FLOW_HOME/platforms/asap7/verilog
 
@@ -17,9 +20,9 @@ budget=${EQUIV_BUDGET:-1200}
 mkdir -p "$work/in"
 work=$(realpath "$work")
 rm -rf "$work/in/stages" "$work/in/rtl"
-cp -r "$project/build/synth/stages" "$work/in/stages"
+cp -r "$synth_dir/stages" "$work/in/stages"
 
-rtl_dir=$project/rtl
+rtl_dir=$reference_dir
 if [ -n "$reference" ]; then
   git -C "$project" archive "$reference" rtl | tar -x -C "$work/in"
   rtl_dir=$work/in/rtl

@@ -1,5 +1,9 @@
-lassign $argv out_dir lanes sdc_file units
+lassign $argv out_dir lanes sdc_file units rtl_dir
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
+# the RTL folder defaults to the project's rtl/; a patched copy may be named
+if {$rtl_dir eq ""} {
+  set rtl_dir $project_dir/rtl
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
 
@@ -31,7 +35,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-read_rtl -top invermere_me -parameter LANES=$lanes [lsort [glob $project_dir/rtl/*.sv]]
+read_rtl -top invermere_me -parameter LANES=$lanes [lsort [glob $rtl_dir/*.sv]]
 read_rtl $lib_dir/../../verilog/fakeram7_64x256.sv \
          $lib_dir/../../verilog/fakeram7_128x64.sv \
          $lib_dir/../../verilog/fakeram_256x64.v

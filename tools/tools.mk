@@ -1,5 +1,5 @@
-# synthesis: output folder, lane count, constraints
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+# synthesis: output folder, lane count, constraints, RTL folder (default rtl/)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) whole $(or $(4),rtl) > $(1)/synth.log 2>&1 \
   || { tail -n 20 $(1)/synth.log; exit 1; }; grep -h "FLOW-040\|^synth:" $(1)/synth.log
 
 # router: a stage script and its log
@@ -13,8 +13,9 @@ check_stage = CHECK_STAGE=$(1) laypnr -exit -no_splash -threads $(FLOW_THREADS) 
 # simulator: file list, top, seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
-# equivalence: netlist, work folder, lane count
-prove_equal = bash tools/equivalence.sh $(1) $(2) $(3)
+# equivalence: netlist, work folder, lane count, reference RTL folder and the
+# synthesis folder whose stages guide the proof (default rtl/ and build/synth)
+prove_equal = bash tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
 # equivalence unit by unit: reference revision, work folder, lane count
 prove_units = bash tools/equivalence_units.sh $(1) $(2) $(3)
