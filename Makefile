@@ -20,7 +20,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
+.PHONY: all synth eco-sources eco-synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
         check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
         clock-report ci equiv-release clean FORCE
 all: final
@@ -42,6 +42,37 @@ $(netlist): $(synth_dir)/inputs.sha
 	$(call synthesize,$(synth_dir),$(LANES),constraints/func.sdc)
 
 synth: $(netlist)
+
+# release 1.2: the functional ECO's sources
+# rtl/ and tb/ hold release 1.1. The ECO's copies are made in build/eco and
+# patched there, and its synthesized netlist is the reference for equivalence.
+eco_dir := $(build)/eco
+eco_rtl_dir := $(eco_dir)/rtl
+eco_tb_dir := $(eco_dir)/tb
+eco_synth_dir := $(eco_dir)/synth
+eco_netlist := $(eco_synth_dir)/invermere_me.v
+eco_patches := eco/rtl.patch $(wildcard eco/tb.patch)
+tb_sources := $(sort $(wildcard tb/*.sv tb/macros/*.v))
+
+$(eco_dir)/sources.sha: FORCE
+	$(call stamp,$(rtl) $(tb_sources) $(eco_patches))
+
+$(eco_dir)/sources: $(eco_dir)/sources.sha
+	rm -rf $(eco_rtl_dir) $(eco_tb_dir)
+	cp -r rtl $(eco_rtl_dir)
+	cp -r tb $(eco_tb_dir)
+	patch -p1 -F0 --no-backup-if-mismatch -d $(eco_rtl_dir) < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -p1 -F0 --no-backup-if-mismatch -d $(eco_tb_dir) < eco/tb.patch; fi
+	touch $@
+
+$(eco_synth_dir)/inputs.sha: $(eco_dir)/sources FORCE
+	$(call stamp,$(eco_dir)/sources.sha $(constraints) tools/synth.tcl,LANES=$(LANES))
+
+$(eco_netlist): $(eco_synth_dir)/inputs.sha
+	$(call synthesize,$(eco_synth_dir),$(LANES),constraints/func.sdc,$(eco_rtl_dir))
+
+eco-sources: $(eco_dir)/sources
+eco-synth: $(eco_netlist)
 
 # layout stages
 stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \

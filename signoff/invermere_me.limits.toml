@@ -146,7 +146,7 @@ max = 16
 figure = "bench_mbist_cycles"
 max = 4000
 
-# outline fixed at RTL freeze: 53% utilization, 280.32 x 204.32 um die
+# outline fixed at the gated design's RTL freeze: 53% utilization, 280.32 x 198.18 um die
 [[goal]]
 figure = "die_area_um2"
-max = 57275
+max = 55554
