@@ -7,6 +7,8 @@ include tools/tools.mk
 build := build
 synth_dir := $(build)/synth
 flow_dir ?= $(build)/flow
+# the routed run that the GDS, the views and the checks read
+check_flow ?= $(flow_dir)
 views_dir ?= $(build)/views
 ci_dir ?= $(build)/ci
 
@@ -20,7 +22,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth eco-sources eco-synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
+.PHONY: all synth eco-sources eco-synth eco-checks eco-equiv eco-lef floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
         check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
         clock-report ci equiv-release clean FORCE
 all: final
@@ -108,7 +110,7 @@ cts: $(flow_dir)/repair.odb
 route: $(flow_dir)/clock_balance.odb
 
 # stream out
-gds := $(flow_dir)/invermere_me.gds
+gds := $(check_flow)/invermere_me.gds
 platform := $(FLOW_HOME)/platforms/asap7
 cell_gds := $(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds
 layout_lefs := $(platform)/lef/asap7_tech_1x_201209.lef \
@@ -120,15 +122,15 @@ layout_lefs := $(platform)/lef/asap7_tech_1x_201209.lef \
 
 # The kit's technology file names its LEF relative to the DEF, so a copy
 # with absolute paths is made for the merge.
-$(flow_dir)/invermere_me.lyt: $(platform)/KLayout/asap7.lyt
+$(check_flow)/invermere_me.lyt: $(platform)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(layout_lefs),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 # The kit ships the fakeram macros without layout, so their cells stay empty.
-$(gds): $(flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
+$(gds): $(check_flow)/final.odb $(check_flow)/invermere_me.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=invermere_me \
-	  -rd in_def=$(flow_dir)/final.def -rd in_files="$(cell_gds)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(flow_dir)/invermere_me.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(flow_dir)/gds.log 2>&1
+	  -rd in_def=$(check_flow)/final.def -rd in_files="$(cell_gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(check_flow)/invermere_me.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(check_flow)/gds.log 2>&1
 
 final: $(gds)
 
@@ -155,31 +157,31 @@ views_damaged := $(views_dir)-damaged
 
 views: $(gds) $(views_libs) $(views_spef) $(views_dir)/scan_chains.txt
 	cp $(gds) $(views_dir)/invermere_me.gds
-	VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/check_views.tcl,$(views_dir)/check_views.log) \
+	FLOW_OUT=$(abspath $(check_flow)) VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/check_views.tcl,$(views_dir)/check_views.log) \
 	  > $(views_dir)/check_views.out 2>&1 || { grep -h '^FAIL\|rror' $(views_dir)/check_views.out; exit 1; }
 	grep -h '^PASS\|^check_views' $(views_dir)/check_views.out
 	rm -rf $(views_damaged)
 	tclsh tests/cases/views_damage.tcl $(views_dir) $(views_damaged)
-	! VIEWS_DIR=$(abspath $(views_damaged)) $(call route_stage,flow/check_views.tcl,$(views_damaged)/check_views.log) \
+	! FLOW_OUT=$(abspath $(check_flow)) VIEWS_DIR=$(abspath $(views_damaged)) $(call route_stage,flow/check_views.tcl,$(views_damaged)/check_views.log) \
 	  > $(views_damaged)/check_views.out 2>&1
 	for check in lef_sides liberty_ss scan_chains sdc_func; do \
 	  grep "^FAIL $$check:" $(views_damaged)/check_views.out || exit 1; done
 
 # The SPEF is extracted by OpenROAD from the DEF written with the database.
-$(views_spef): $(flow_dir)/final.odb flow/views.tcl flow/settings.tcl
+$(views_spef): $(check_flow)/final.odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(views_dir)
-	VIEWS_CORNER=parasitics VIEWS_DIR=$(abspath $(views_dir)) openroad -no_splash -no_init -exit \
+	FLOW_OUT=$(abspath $(check_flow)) VIEWS_CORNER=parasitics VIEWS_DIR=$(abspath $(views_dir)) openroad -no_splash -no_init -exit \
 	  -threads $(FLOW_THREADS) -log $(views_dir)/views_parasitics.log flow/views.tcl
 
-$(views_libs): $(views_dir)/invermere_me_%.lib: $(flow_dir)/final.odb $(views_spef) flow/views.tcl flow/settings.tcl $(constraints)
+$(views_libs): $(views_dir)/invermere_me_%.lib: $(check_flow)/final.odb $(views_spef) flow/views.tcl flow/settings.tcl $(constraints)
 	mkdir -p $(views_dir)
-	VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_$*.log)
+	FLOW_OUT=$(abspath $(check_flow)) VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_$*.log)
 
 $(views_lef) $(views_sdcs): $(views_dir)/invermere_me_ss.lib ;
 
-$(views_dir)/scan_chains.txt: $(flow_dir)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
+$(views_dir)/scan_chains.txt: $(check_flow)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
 	mkdir -p $(views_dir)
-	SCAN_DEF_FILE=$(abspath $@) $(call route_stage,flow/scan_def.tcl,$(views_dir)/scan_def.log)
+	FLOW_OUT=$(abspath $(check_flow)) SCAN_DEF_FILE=$(abspath $@) $(call route_stage,flow/scan_def.tcl,$(views_dir)/scan_def.log)
 
 # abstract check, then a copy with one band closed, which it must reject
 check-lef: $(views_lef)
@@ -187,15 +189,17 @@ check-lef: $(views_lef)
 	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-# signoff_flags=--release runs the same check with the release bars
+# Both configurations are signed off: release 1.1 and the functional ECO on
+# its database. signoff_flags=--release runs them with the release bars.
 signoff_flags ?=
-signoff: final views check-scan check-bist check-reset check-figures check-lef check-gating power
+project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
+signoff: $(project_checks) eco-checks
 	signoff run signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
+	signoff run signoff/invermere_me_eco.toml $(signoff_flags)
 
 # project checks on the final database
 # check_flow may name another routed run, which is then read as it stands.
-check_flow ?= $(flow_dir)
 checks_dir := $(build)/checks
 check_cells := $(checks_dir)/cells.v
 check_macros := $(sort $(wildcard tb/macros/*.v))
@@ -207,8 +211,8 @@ figures_sources ?= $(check_flow)/power_sources.toml
 # the clock figures are read with sign-off's extraction, handed off as the SPEF
 figures_spef ?= $(views_spef)
 
-$(flow_dir)/scan_chains.txt: $(flow_dir)/final.odb
-	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
+$(check_flow)/scan_chains.txt: $(check_flow)/final.odb
+	FLOW_OUT=$(abspath $(check_flow)) SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(check_flow)/scan_def.log)
 
 $(flow_dir)/power_sources.toml: $(flow_dir)/pdn.odb flow/power_sources.tcl
 	$(call route_stage,flow/power_sources.tcl,$(flow_dir)/power_sources.log)
@@ -446,6 +450,8 @@ $(flow_dir)/%.v: $(flow_dir)/%.odb
 ci:
 	mkdir -p $(ci_dir)
 	signoff run signoff/invermere_me.toml --only lock,design,bench,coverage,mutants --out $(ci_dir)/bench
+	$(MAKE) eco-sources
+	signoff run signoff/invermere_me_eco.toml --only lock,design,bench,coverage --out $(ci_dir)/eco_bench
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))
@@ -471,7 +477,39 @@ equiv-release: $(netlist) $(flow_dir)/place_detail.v
 	EQUIV_REFERENCE=$(release_rtl) $(call prove_equal,$(netlist),$(release_dir)/synth,$(LANES))
 	EQUIV_REFERENCE=$(release_rtl) $(call prove_equal,$(flow_dir)/place_detail.v,$(release_dir)/place_detail,$(LANES))
 
+# release 1.2: the ECO's own checks
+# The project's checks run again on the ECO's final database, with the ECO's
+# RTL, bench, netlist and IDCODE, each into a folder of its own.
+eco_flow_dir := $(eco_dir)/flow
+eco_idcode := 24D45001
+eco_rtl = $(addprefix $(eco_rtl_dir)/,$(notdir $(rtl)))
+eco_check_vars = check_flow=$(eco_flow_dir) views_dir=$(eco_dir)/views checks_dir=$(eco_dir)/checks \
+  power_dir=$(eco_dir)/power rtl="$(eco_rtl)" gate_hold_netlist=$(eco_netlist) idcode=$(eco_idcode) \
+  figures_sources=$(flow_dir)/power_sources.toml \
+  power_busy_files="$(check_cells) $(check_macros) $(eco_flow_dir)/final.v $(eco_tb_dir)/me_job.sv \
+    $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
+
+eco-checks: $(flow_dir)/power_sources.toml $(eco_netlist) eco-equiv eco-lef
+	$(MAKE) $(eco_check_vars) $(project_checks)
+	CHECK_STAGE=final FLOW_OUT=$(abspath $(eco_flow_dir)) \
+	  $(call route_stage,flow/check_floorplan.tcl,$(eco_flow_dir)/check_final.log)
+
+# the ECO's final netlist is proved against the patched RTL, and must be found
+# unequal to release 1.1's RTL (the IDCODE and the end test differ)
+eco-equiv: $(eco_flow_dir)/final.v $(eco_netlist) $(netlist)
+	$(call prove_equal,$(eco_flow_dir)/final.v,$(eco_dir)/equivalence,$(LANES),$(eco_rtl_dir),$(eco_synth_dir))
+	status=0; $(call prove_equal,$(eco_flow_dir)/final.v,$(eco_dir)/equivalence_release_1_1,$(LANES),rtl,$(synth_dir)) \
+	  > $(eco_dir)/equivalence_release_1_1.log 2>&1 || status=$$?; tail -n 5 $(eco_dir)/equivalence_release_1_1.log; \
+	  test $$status -eq 1
+
+# the ECO keeps release 1.1's abstract: same pins, layers and outline
+eco-lef: $(views_lef)
+	$(MAKE) $(eco_check_vars) $(eco_dir)/views/invermere_me.lef
+	grep -v '^#\\|^ *DATE' $(views_lef) > $(eco_dir)/release_1_1.lef
+	grep -v '^#\\|^ *DATE' $(eco_dir)/views/invermere_me.lef > $(eco_dir)/release_1_2.lef
+	cmp $(eco_dir)/release_1_1.lef $(eco_dir)/release_1_2.lef && echo "eco-lef: the ECO's abstract equals release 1.1's"
+
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir)
 
 FORCE:
