@@ -52,6 +52,7 @@ class Job:
     mv: list
     mvp: list
     current: list
+    limit: int = 0
 
     @property
     def width(self):
@@ -65,11 +66,17 @@ class Job:
     def step_index(self):
         return min(self.prec, 4)
 
+    @property
+    def iteration_limit(self):
+        """Header bits 42:40, with 0 and 5 to 7 taken as 4."""
+        return self.limit if 1 <= self.limit <= 4 else 4
+
     def beats(self):
         """The job as 128-bit beats: two header beats, then the samples."""
         header = (self.wcode & 3) | (self.hcode & 3) << 2 | (self.prec & 7) << 4
         header |= (self.qp & 63) << 7 | (self.wlast & 1) << 13
         header |= (self.bx & 127) << 16 | (self.by & 63) << 24 | (self.tag & 255) << 32
+        header |= (self.limit & 7) << 40
         vectors = [self.mv[0][0], self.mv[0][1], self.mv[1][0], self.mv[1][1]]
         for n, value in enumerate(vectors):
             header |= (value & 0xFFFF) << (64 + 16 * n)
@@ -184,7 +191,7 @@ def refine(job, window, lambdas):
     kept_before = False
     converged = 0
     iterations = 0
-    for iteration in range(1, 5):
+    for iteration in range(1, job.iteration_limit + 1):
         iterations = iteration
         searched_list = iteration % 2
         fixed_list = 1 - searched_list
