@@ -207,6 +207,11 @@ figures_sources ?= $(check_flow)/power_sources.toml
 # the clock figures are read with sign-off's extraction, handed off as the SPEF
 figures_spef ?= $(views_spef)
 
+# IDCODE that the netlist benches expect, and the other release's, which the
+# reset check must reject
+idcode ?= 14D45001
+wrong_idcode ?= $(if $(filter 14D45001,$(idcode)),24D45001,14D45001)
+
 $(flow_dir)/scan_chains.txt: $(flow_dir)/final.odb
 	SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(flow_dir)/scan_def.log)
 
@@ -234,10 +239,12 @@ check-bist: $(check_cells) $(check_flow)/final.odb
 
 check-reset: $(check_cells) $(check_flow)/final.odb
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
-	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_rtl.log)
+	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_rtl.log)
+	! $(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(wrong_idcode),$(checks_dir)/reset_wrong_idcode.log)
+	grep -i -m 1 'IDCODE reads $(idcode), expected $(wrong_idcode)' $(checks_dir)/reset_wrong_idcode.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
 	  tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_netlist.f
-	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_netlist.log)
+	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_netlist.log)
 	grep -h '^RESET' $(checks_dir)/reset_rtl.log $(checks_dir)/reset_netlist.log
 
 check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
@@ -350,19 +357,19 @@ $(gates_dir)/final/gates.txt: $(gates_dir)/final/inputs.sha
 check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/gates.txt
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_rtl.f
-	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_rtl.log)
+	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_netlist.f
-	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_netlist.log)
+	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_netlist.log)
 	tclsh tests/cases/gate_mutants.tcl ungated $(gate_ungated_file) $(gate_rtl_dir) $(gates_dir)/ungated
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/ungated/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_ungated.f
-	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_ungated.log)
+	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_ungated.log)
 	grep -m 1 'changed with the gate closed' $(gates_dir)/hold_ungated.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv $(gates_dir)/synth/gate_stuck_open.sv tests/gates/gate_traffic_tb.sv \
 	  > $(gates_dir)/hold_stuck.f
-	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_stuck.log)
+	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_stuck.log)
 	grep -m 1 'rose with the latched enable low' $(gates_dir)/hold_stuck.log
 	grep -h '^gates \|^GATE NEVER\|^GATES' $(gates_dir)/hold_rtl.log $(gates_dir)/hold_netlist.log
 
@@ -370,11 +377,11 @@ check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/ga
 check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_rtl.f
-	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_rtl.log)
+	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_rtl.log)
 	tclsh tests/cases/gate_mutants.tcl no_reset $(gate_reset_file) $(gate_rtl_dir) $(gates_dir)/no_reset
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/no_reset/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_mutant.f
-	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_mutant.log)
+	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_mutant.log)
 	grep -m 1 'closed in a reset cycle' $(gates_dir)/reset_mutant.log
 	grep -h '^gate reset\|^GATE RESET\|^GATES' $(gates_dir)/reset_rtl.log
 

@@ -7,7 +7,6 @@ module gate_traffic_tb;
   localparam int MAX_JOBS = 64;
   localparam int MAX_WINDOWS = 4;
   localparam logic [63:0] BEAT1_MASK = 64'h00C0_00FF_FFFF_FFFF;
-  localparam logic [31:0] IDCODE = 32'h14D45001;
   localparam logic [15:0] RING_ID = 16'h4D45;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int BIST_CYCLES = 2564;
@@ -87,6 +86,7 @@ module gate_traffic_tb;
   `include "tap_tasks.svh"
 
   int errors = 0;
+  logic [31:0] idcode;
 
   task automatic fail(string message);
     errors++;
@@ -357,16 +357,16 @@ module gate_traffic_tb;
     logic [31:0] value;
     tap_reset();
     tap_data(32, 32'd0, value);
-    if (value !== IDCODE)
-      fail($sformatf("IDCODE reads %h", value));
+    if (value !== idcode)
+      fail($sformatf("IDCODE reads %h, expected %h", value, idcode));
     tap_instruction(IR_BYPASS);
     tap_data(16, 32'hB2D5, value);
     if (value[15:0] !== 16'h65AA)
       fail($sformatf("BYPASS gives %h for B2D5", value[15:0]));
     tap_instruction(IR_IDCODE);
     tap_data(32, 32'd0, value);
-    if (value !== IDCODE)
-      fail($sformatf("IDCODE instruction gives %h", value));
+    if (value !== idcode)
+      fail($sformatf("IDCODE instruction gives %h, expected %h", value, idcode));
   endtask
 
   task automatic run_bist();
@@ -554,6 +554,8 @@ module gate_traffic_tb;
     int    problems;
     if (!$value$plusargs("test=%s", test))
       $fatal(1, "gates: +test=traffic or +test=resets is missing");
+    if (!$value$plusargs("idcode=%h", idcode))
+      $fatal(1, "gates: +idcode is missing");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     read_vectors();

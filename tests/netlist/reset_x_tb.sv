@@ -119,17 +119,20 @@ module reset_x_tb;
 
   initial begin
     logic [31:0] idcode;
+    logic [31:0] expected_idcode;
     int          cycles;
     if (!$value$plusargs("reset_cycles=%d", cycles))
       cycles = 8;
+    if (!$value$plusargs("idcode=%h", expected_idcode))
+      $fatal(1, "reset: +idcode is missing");
     @(negedge tck);
     trst_n = 1'b1;
 
     // tdo is driven only in the shift states, so it is checked while IDCODE shifts out
     tap_reset();
     tap_data(32, 32'd0, idcode);
-    if ($isunknown(idcode) || idcode !== 32'h14D45001) begin
-      $error("reset: IDCODE reads %h", idcode);
+    if ($isunknown(idcode) || idcode !== expected_idcode) begin
+      $error("reset: IDCODE reads %h, expected %h", idcode, expected_idcode);
       errors++;
     end
 
