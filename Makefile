@@ -20,7 +20,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth eco-sources eco-synth floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
+.PHONY: all synth eco-sources eco-synth eco-bench floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
         check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
         clock-report ci equiv-release clean FORCE
 all: final
@@ -444,6 +444,24 @@ check-gate-idle: $(check_cells) $(check_flow)/final.v $(gates_dir)/final/gates.t
 	  +activity_file=$(abspath $(gates_dir))/idle/unknown.vcd,$(gates_dir)/idle/unknown.log)
 	rm -f $(gates_dir)/idle/unknown.vcd
 	grep -h '^GATES IDLE FAIL' $(gates_dir)/idle/unknown.log
+
+# release 1.2: the ECO's testbench runs on its synthesized netlist for a few runs, then on
+# release 1.1's RTL, where its IDCODE and limit checks must fail.
+eco_bench_dir := $(eco_dir)/bench
+eco_bench := $(eco_tb_dir)/me_job.sv $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv
+
+eco-bench: $(check_cells) $(eco_netlist)
+	mkdir -p $(eco_bench_dir)
+	printf '%s\n' $(check_cells) $(check_macros) $(eco_netlist) $(eco_bench) > $(eco_bench_dir)/netlist.f
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=vectors,$(eco_bench_dir)/vectors.log)
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=random +seed=2,$(eco_bench_dir)/random.log)
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=tap +faulty_macro=u_cur_0,$(eco_bench_dir)/tap.log)
+	grep -h '^limits\|^BENCH' $(eco_bench_dir)/vectors.log $(eco_bench_dir)/random.log $(eco_bench_dir)/tap.log
+	printf '%s\n' $(check_cells) $(check_macros) $(rtl) $(eco_bench) > $(eco_bench_dir)/release_1_1.f
+	! $(call check_simulate,$(eco_bench_dir)/release_1_1.f,invermere_me_tb,+test=vectors,$(eco_bench_dir)/release_1_1_vectors.log)
+	grep -m 1 'ERROR.*expected' $(eco_bench_dir)/release_1_1_vectors.log
+	! $(call check_simulate,$(eco_bench_dir)/release_1_1.f,invermere_me_tb,+test=tap +faulty_macro=u_cur_0,$(eco_bench_dir)/release_1_1_tap.log)
+	grep -m 1 'IDCODE after trst_n 14d45001' $(eco_bench_dir)/release_1_1_tap.log
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
