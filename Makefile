@@ -445,8 +445,11 @@ check-gate-idle: $(check_cells) $(check_flow)/final.v $(gates_dir)/final/gates.t
 	rm -f $(gates_dir)/idle/unknown.vcd
 	grep -h '^GATES IDLE FAIL' $(gates_dir)/idle/unknown.log
 
-# release 1.2: the ECO's testbench runs on its synthesized netlist for a few runs, then on
-# release 1.1's RTL, where its IDCODE and limit checks must fail.
+# release 1.2: the ECO's testbench
+# It runs on the synthesized ECO netlist for a few runs, then on release
+# 1.1's RTL, where its IDCODE and limit checks must fail, and on the ECO's
+# RTL with only five of the limit vectors, where the vectors run must report
+# the cases it missed.
 eco_bench_dir := $(eco_dir)/bench
 eco_bench := $(eco_tb_dir)/me_job.sv $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv
 
@@ -462,6 +465,14 @@ eco-bench: $(check_cells) $(eco_netlist)
 	grep -m 1 'ERROR.*expected' $(eco_bench_dir)/release_1_1_vectors.log
 	! $(call check_simulate,$(eco_bench_dir)/release_1_1.f,invermere_me_tb,+test=tap +faulty_macro=u_cur_0,$(eco_bench_dir)/release_1_1_tap.log)
 	grep -m 1 'IDCODE after trst_n 14d45001' $(eco_bench_dir)/release_1_1_tap.log
+	rm -rf $(eco_bench_dir)/short
+	mkdir -p $(eco_bench_dir)/short/tests
+	cp -r tests/cases tests/eco $(eco_bench_dir)/short/tests
+	sed -i '$$s/.*/0005/' $(eco_bench_dir)/short/tests/eco/summary.hex
+	printf '%s\n' $(abspath $(check_cells) $(check_macros)) $(abspath $(eco_rtl_dir))/*.sv $(abspath $(eco_bench)) \
+	  > $(eco_bench_dir)/short/rtl.f
+	! (cd $(eco_bench_dir)/short && $(call check_simulate,rtl.f,invermere_me_tb,+test=vectors,vectors.log))
+	grep -m 1 'no job cut at limit 1' $(eco_bench_dir)/short/vectors.log
 
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
