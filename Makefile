@@ -22,7 +22,7 @@ export FLOW_OUT := $(abspath $(flow_dir))
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth eco-sources eco-synth eco-checks eco-equiv eco-lef floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
+.PHONY: all synth eco-sources eco-synth eco-bench eco-checks eco-equiv eco-lef floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
         check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
         clock-report ci equiv-release clean FORCE
 all: final
@@ -211,6 +211,11 @@ figures_sources ?= $(check_flow)/power_sources.toml
 # the clock figures are read with sign-off's extraction, handed off as the SPEF
 figures_spef ?= $(views_spef)
 
+# IDCODE that the netlist benches expect, and the other release's, which the
+# reset check must reject
+idcode ?= 14D45001
+wrong_idcode ?= $(if $(filter 14D45001,$(idcode)),24D45001,14D45001)
+
 $(check_flow)/scan_chains.txt: $(check_flow)/final.odb
 	FLOW_OUT=$(abspath $(check_flow)) SCAN_DEF_STAGE=final $(call route_stage,flow/scan_def.tcl,$(check_flow)/scan_def.log)
 
@@ -238,10 +243,12 @@ check-bist: $(check_cells) $(check_flow)/final.odb
 
 check-reset: $(check_cells) $(check_flow)/final.odb
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
-	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_rtl.log)
+	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_rtl.log)
+	! $(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(wrong_idcode),$(checks_dir)/reset_wrong_idcode.log)
+	grep -i -m 1 'IDCODE reads $(idcode), expected $(wrong_idcode)' $(checks_dir)/reset_wrong_idcode.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
 	  tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_netlist.f
-	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles),$(checks_dir)/reset_netlist.log)
+	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_netlist.log)
 	grep -h '^RESET' $(checks_dir)/reset_rtl.log $(checks_dir)/reset_netlist.log
 
 check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
@@ -354,19 +361,19 @@ $(gates_dir)/final/gates.txt: $(gates_dir)/final/inputs.sha
 check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/gates.txt
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_rtl.f
-	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_rtl.log)
+	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_netlist.f
-	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_netlist.log)
+	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_netlist.log)
 	tclsh tests/cases/gate_mutants.tcl ungated $(gate_ungated_file) $(gate_rtl_dir) $(gates_dir)/ungated
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/ungated/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_ungated.f
-	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_ungated.log)
+	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_ungated.log)
 	grep -m 1 'changed with the gate closed' $(gates_dir)/hold_ungated.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv $(gates_dir)/synth/gate_stuck_open.sv tests/gates/gate_traffic_tb.sv \
 	  > $(gates_dir)/hold_stuck.f
-	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic,$(gates_dir)/hold_stuck.log)
+	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_stuck.log)
 	grep -m 1 'rose with the latched enable low' $(gates_dir)/hold_stuck.log
 	grep -h '^gates \|^GATE NEVER\|^GATES' $(gates_dir)/hold_rtl.log $(gates_dir)/hold_netlist.log
 
@@ -374,11 +381,11 @@ check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/ga
 check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_rtl.f
-	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_rtl.log)
+	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_rtl.log)
 	tclsh tests/cases/gate_mutants.tcl no_reset $(gate_reset_file) $(gate_rtl_dir) $(gates_dir)/no_reset
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/no_reset/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_mutant.f
-	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets,$(gates_dir)/reset_mutant.log)
+	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_mutant.log)
 	grep -m 1 'closed in a reset cycle' $(gates_dir)/reset_mutant.log
 	grep -h '^gate reset\|^GATE RESET\|^GATES' $(gates_dir)/reset_rtl.log
 
@@ -442,6 +449,35 @@ check-gate-idle: $(check_cells) $(check_flow)/final.v $(gates_dir)/final/gates.t
 	rm -f $(gates_dir)/idle/unknown.vcd
 	grep -h '^GATES IDLE FAIL' $(gates_dir)/idle/unknown.log
 
+# release 1.2: the ECO's testbench
+# It runs on the synthesized ECO netlist for a few runs, then on release
+# 1.1's RTL, where its IDCODE and limit checks must fail, and on the ECO's
+# RTL with only five of the limit vectors, where the vectors run must report
+# the cases it missed.
+eco_bench_dir := $(eco_dir)/bench
+eco_bench := $(eco_tb_dir)/me_job.sv $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv
+
+eco-bench: $(check_cells) $(eco_netlist)
+	mkdir -p $(eco_bench_dir)
+	printf '%s\n' $(check_cells) $(check_macros) $(eco_netlist) $(eco_bench) > $(eco_bench_dir)/netlist.f
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=vectors,$(eco_bench_dir)/vectors.log)
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=random +seed=2,$(eco_bench_dir)/random.log)
+	$(call check_simulate_netlist,$(eco_bench_dir)/netlist.f,invermere_me_tb,+test=tap +faulty_macro=u_cur_0,$(eco_bench_dir)/tap.log)
+	grep -h '^limits\|^BENCH' $(eco_bench_dir)/vectors.log $(eco_bench_dir)/random.log $(eco_bench_dir)/tap.log
+	printf '%s\n' $(check_cells) $(check_macros) $(rtl) $(eco_bench) > $(eco_bench_dir)/release_1_1.f
+	! $(call check_simulate,$(eco_bench_dir)/release_1_1.f,invermere_me_tb,+test=vectors,$(eco_bench_dir)/release_1_1_vectors.log)
+	grep -m 1 'ERROR.*expected' $(eco_bench_dir)/release_1_1_vectors.log
+	! $(call check_simulate,$(eco_bench_dir)/release_1_1.f,invermere_me_tb,+test=tap +faulty_macro=u_cur_0,$(eco_bench_dir)/release_1_1_tap.log)
+	grep -m 1 'IDCODE after trst_n 14d45001' $(eco_bench_dir)/release_1_1_tap.log
+	rm -rf $(eco_bench_dir)/short
+	mkdir -p $(eco_bench_dir)/short/tests
+	cp -r tests/cases tests/eco $(eco_bench_dir)/short/tests
+	sed -i '$$s/.*/0005/' $(eco_bench_dir)/short/tests/eco/summary.hex
+	printf '%s\n' $(abspath $(check_cells) $(check_macros)) $(abspath $(eco_rtl_dir))/*.sv $(abspath $(eco_bench)) \
+	  > $(eco_bench_dir)/short/rtl.f
+	! (cd $(eco_bench_dir)/short && $(call check_simulate,rtl.f,invermere_me_tb,+test=vectors,vectors.log))
+	grep -m 1 'no job cut at limit 1' $(eco_bench_dir)/short/vectors.log
+
 # continuous integration
 $(flow_dir)/%.v: $(flow_dir)/%.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(flow_dir)/$*_netlist.tcl
@@ -489,7 +525,7 @@ eco_check_vars = check_flow=$(eco_flow_dir) views_dir=$(eco_dir)/views checks_di
   power_busy_files="$(check_cells) $(check_macros) $(eco_flow_dir)/final.v $(eco_tb_dir)/me_job.sv \
     $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
 
-eco-checks: $(flow_dir)/power_sources.toml $(eco_netlist) eco-equiv eco-lef
+eco-checks: $(flow_dir)/power_sources.toml $(eco_netlist) eco-bench eco-equiv eco-lef
 	$(MAKE) $(eco_check_vars) $(project_checks)
 	CHECK_STAGE=final FLOW_OUT=$(abspath $(eco_flow_dir)) \
 	  $(call route_stage,flow/check_floorplan.tcl,$(eco_flow_dir)/check_final.log)
