@@ -100,12 +100,20 @@ bits      field  meaning
 29:24     by     block row in the window, integer
 31:30            zero
 39:32     tag    returned with the result
-63:40            zero
+42:40     limit  iteration limit ``iter_limit``, 1 to 4 (0 and 5 to 7 are
+                 taken as 4), release 1.2 only
+63:43            zero
 79:64     mv0x   list 0 vector, quarter samples, two's complement
 95:80     mv0y
 111:96    mv1x   list 1 vector
 127:112   mv1y
 ========  =====  ==================================================
+
+Release 1.1 does not read bits 42:40, and a zero there means a limit
+of 4, so a job whose header holds zero in these bits runs exactly as in
+release 1.1, to the cycle. Bits 63:43 are not read in either release. The
+iteration limit and the result of a job cut at its limit are specified in
+the Invermere-ME specification, section Iteration.
 
 Predictor beat: ``mvp0x``, ``mvp0y``, ``mvp1x`` and ``mvp1y`` in bits
 15:0, 31:16, 47:32 and 63:48. Bits 127:64 are zero.
@@ -245,6 +253,9 @@ target macro                       builder writes and aligner reads in separate
                                    phases of an iteration
 lambda write during a job          order free, because a job reads its lambda
                                    once, before its first build
+jobs with different limits         each job ends at its own limit, which is
+                                   taken from its header and travels with it
+                                   (release 1.2)
 ring write during ``rst_n``        waits, done once after reset ends
 ring write during BIST             waits until BIST ends
 BIST start with traffic            taken only when the core is idle and stays
