@@ -101,11 +101,19 @@ index  offset  index  offset  index  offset  index  offset
 A neighbour outside the window is not evaluated and never wins. Of the
 others, the one of least cost wins, the lowest index among equals. It
 replaces the searched vector only if its cost is strictly below the
-current cost, which it then becomes. The job ends after iteration 4, or
-after an iteration that kept its centre when the iteration before it also
-kept its centre. The converged flag of the result is set when the last
-iteration kept its centre and so did the one before it, which includes an
-iteration 4 that ends the job this way.
+current cost, which it then becomes. The job ends after iteration L, its
+iteration limit, or earlier after an iteration that kept its centre when
+the iteration before it also kept its centre. In release 1.2 the limit is
+taken from the job header (Invermere-ME interface specification, section
+Jobs), and in release 1.1 it is always 4. The ``iterations`` field of the result gives
+the iterations run.
+
+The converged flag of the result is set when the last iteration kept its
+centre and so did the one before it. It keeps this meaning for a job cut
+at its limit, which therefore reports converged only if its last two
+iterations both kept their centres. A limit of 1 refines list 1 alone,
+because iteration 1 searches list 1 with list 0 fixed, and such a job
+never reports converged.
 
 Microarchitecture
 -----------------
@@ -1121,3 +1129,136 @@ builder whose elements take different gated clocks (``first_segment``,
 declared in its own generate block. Function, gates and the synthesized
 cell count (68,542) are unchanged, so the outline stands. The release 1.1
 RTL is the RTL of commit 833c5f2.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the per-job iteration limit and raises the IDCODE
+version from 1 to 2. It is made as a functional ECO on the routed release
+1.1 database. The release 1.1 RTL, testbench, constraints and layout
+scripts stay as they are, and make still rebuilds that database from
+them. Release 1.1 has no spare cells, so every new cell takes a free site
+and no cell of release 1.1 moves. Ports, memories, pipeline, step
+loop, throughput, BIST and the ring's registers are unchanged.
+
+RTL change
+~~~~~~~~~~
+
+The RTL change is the patch ``eco/rtl.patch``. The limit follows the
+header's other fields through the same three banks, three flops in each,
+and every new flop is a scan flop clocked on its bank's own branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - register
+     - bank and clock branch
+     - content
+   * - ``u_intake.pend_limit[2:0]``
+     - pending header, an enable multiplexer bank on the ungated ``clk``
+       branch
+     - header bits 42:40 after their decode, loaded with the header beat
+   * - ``u_intake.job_limit[2:0]``
+     - descriptor, behind ``u_intake.u_gate_descriptor``
+     - the pending limit, loaded on ``pend_move`` with the rest of the
+       descriptor
+   * - ``u_ctrl.limit[2:0]``
+     - the controller's job register, behind ``u_ctrl.u_gate_job``
+     - the descriptor's limit, loaded when the controller takes the job
+
+The three banks grow from 100, 100 and 25 flops to 103, 103 and 28. The
+header beat's bits 42:40 already reach the intake's entry registers,
+because sample beats use every bit, so no port register is added.
+
+The controller's end test compares the iteration count with the job's
+limit in place of the constant 4::
+
+    finish = (iteration == limit) || (!decide_improved && kept_before)
+
+Both operands of the compare are registers, so it settles beside the late
+``decide_improved`` term and the step loop keeps its depth (14 of 16
+cycles in release 1.1).
+
+The IDCODE's version field (bits 31:28) goes from 1 to 2, so the capture
+values of ``u_tap.dr_shift[28]`` and ``dr_shift[29]`` change (1 to 0 and 0
+to 1) and every other capture value stays.
+
+ECO stage
+~~~~~~~~~
+
+``make`` copies ``rtl/`` and ``tb/`` into ``build/eco``, applies
+``eco/rtl.patch`` and ``eco/tb.patch`` to the copies and synthesizes the
+patched RTL, which is the reference for equivalence. It rebuilds the
+release 1.1 database from the committed release 1.1 files and then runs
+the ECO stage on that routed database. The stage finds every object by
+query, from named registers, gate instances and pins, and never by a
+generated net name. It does the following:
+
+1. Adds the nine flops, named as synthesis names the patched RTL's
+   registers so that the equivalence proof pairs them, and the logic of
+   the header decode and the new end test.
+2. Reconnects the end test's load and the IDCODE capture bits 28 and 29.
+   A cell that this leaves without a load is disconnected, left in place
+   and listed.
+3. Places each new cell near its loads and drivers on a free site. The
+   final database fills every empty site, so only the fill cells under a
+   new cell are removed, and the gaps left beside it are filled again.
+   No other cell moves.
+4. Stitches each new flop into a chain beside a flop of its own clock
+   branch. Where that takes a chain past the two-flop bound, flops at
+   chain ends are moved onto the short chains, with a lockup latch where
+   a moved flop meets another branch. Every added lockup is counted.
+5. Routes the changed nets incrementally, with the overflow of each global
+   route checked, and repairs setup and hold on the new cells as the hold
+   ECO stage does.
+
+The ``clk`` register spread of 25 ps at SS and the macro clock leads of
+30 to 70 ps are checked again on the ECO's final database.
+
+ECO sign-off
+~~~~~~~~~~~~
+
+The ECO is signed off in a configuration of its own, ``invermere_me_eco``,
+with release 1.1's limits. It reads the patched RTL and testbench, the
+synthesized patched RTL and the ECO's final database. Its frozen table
+starts from release 1.1's final database and keeps ports, pins, pin order,
+outline and placement, with the displaced fill cells named as the only
+exception. Its own goals count cells other than fill:
+
+===============  ====================================================
+goal             limit
+===============  ====================================================
+cells moved      0
+cells removed    0
+cells added      at most 200, about ten times the change's own gates,
+                 which leaves room for buffers and hold cells
+===============  ====================================================
+
+The figures of the ECO come from the run ``release_1_2``:
+
+=================================  ==================================
+figure                             release 1.2
+=================================  ==================================
+cells added, other than fill       (figure from run release_1_2)
+fill cells removed and refilled    (figure from run release_1_2)
+cells moved, removed, resized      (figure from run release_1_2)
+nets rerouted                      (figure from run release_1_2)
+lockup latches added               (figure from run release_1_2)
+chain lengths                      (figure from run release_1_2)
+worst setup of the new paths, SS   (figure from run release_1_2)
+worst hold of the new paths, FF    (figure from run release_1_2)
+=================================  ==================================
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDCODE's version field reads 1 in release 1.1 and 2 in release 1.2
+(Invermere-ME BIST and TAP usage note, section Instructions). A job
+header is read the same way by both releases as long as bits 42:40 are
+zero. ``make`` builds both configurations from one checkout: release 1.1 in
+``build/flow`` and ``build/views``, release 1.2 in ``build/eco``.
+``make signoff`` runs the project's own checks on each and signs off both,
+``invermere_me`` for release 1.1 and ``invermere_me_eco`` for release 1.2.
+The project's netlist benches that read the IDCODE take the expected value
+from make for each configuration.
