@@ -18,13 +18,19 @@ The instruction register captures 0101. Test-Logic-Reset selects IDCODE.
 ======  ============  ======  ====================================================
 code    instruction   length  data register
 ======  ============  ======  ====================================================
-0001    IDCODE        32      captures 0x14D45001
+0001    IDCODE        32      captures 0x24D45001 in release 1.2 and
+                              0x14D45001 in release 1.1
 1000    MBIST_CTRL    1       captures the request, and an update of 1 requests
                               BIST, of 0 withdraws the request
 1001    MBIST_STATUS  28      captures the BIST status, an update has no effect
 1010    TEST_CTRL     1       captures test mode, and an update sets it
 other   BYPASS        1       captures 0
 ======  ============  ======  ====================================================
+
+The IDCODE's version field, bits 31:28, is 2 in release 1.2 and 1 in
+release 1.1, and tells the two apart. The other bits are the same in both
+releases: the part number 0x4D45 in bits 27:12, as in the ring's ID
+register, zero in bits 11:1 and the 1 in bit 0 that IEEE 1149.1 requires.
 
 MBIST_STATUS
 ------------
