@@ -5,7 +5,10 @@ The plan was reviewed before design work from the requirements and the
 plan alone, and a second set of cases was later raised from the same two
 documents. The clock gating of release 1.1 was reviewed from the
 requirements, the plan with its clock gating section and the release 1.0
-specification, RTL and flow. Each row gives the failing case, its
+specification, RTL and flow. The iteration limit of release 1.2, made as
+a functional ECO, was reviewed from the requirements, the plan with its
+section on the ECO and parts of the release 1.1 specification, RTL,
+tests, flow and sign-off documentation. Each row gives the failing case, its
 severity, the fix taken (or the reason for none) and the test or run that
 covers it. Bench runs are named by their plusargs. A cover marked planned
 does not exist yet.
@@ -240,3 +243,67 @@ Clock gating review
      - busy-window power in the release 1.1 sign-off run and logic power
        by ``make power``, compared with release 1.0
        (``runs/release_1_1.rst``)
+
+Iteration limit ECO review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The release 1.1 final database has no free site, because the final
+       stage fills every empty site (265,109 cells against 79,272 after
+       repair). A new flop can only go where a filler stands, and removing
+       that filler fails the frozen placement and the goal of no cell
+       removed. Starting from the database before fill instead makes the
+       refill count as about 185,000 added cells.
+     - high
+     - The ECO starts from the final database, removes only the fill under
+       each new cell and fills the gaps left again. The frozen table's
+       exception names those fill cells with its reason, and the ECO's
+       cell goals count cells other than fill.
+     - frozen check of the ECO sign-off (``invermere_me_eco``) and its
+       figures in the run record (``runs/release_1_2.rst``)
+   * - R21
+     - In release 1.1, 13 chains hold 865 flops and 3 hold 864, and each
+       gated bank's flops sit in one chain. Three new flops stitched beside
+       their own branch make one chain 868 flops long against 864.
+     - high
+     - Flops at chain ends may be moved from lengthened chains onto the
+       short ones, with a lockup latch where a moved flop meets another
+       branch. The lockups added are counted, not assumed to be none.
+     - chain lengths and lockups by the figures check
+       (``check-figures``) and the scan shift simulation (``check-scan``,
+       ``check-scan-gates``) on the ECO netlist
+   * - R22
+     - The project's own netlist benches expect the release 1.1 IDCODE
+       (the four-state reset run and the gate traffic bench), so they fail
+       on the ECO netlist with version 2. Changed in place, they would fail
+       release 1.1's run in the same ``make signoff``.
+     - medium
+     - These benches take the expected IDCODE from make for each
+       configuration.
+     - both configurations' own checks in one ``make signoff``, where the
+       reset run (``check-reset``) and the gate traffic bench
+       (``check-gating``) take the IDCODE from make
+   * - R23
+     - The ECO's checks would read release 1.1. Sign-off's paths are
+       relative to the project's root, the design description names
+       ``rtl/`` and ``tb/``, and the equivalence script takes its
+       reference from ``rtl/``. With ``eco/`` patching only the RTL and
+       the testbench, the ECO configuration's netlist simulation, RTL
+       check and equivalence would run against release 1.1, and fail at
+       the IDCODE capture bits and the end test or check nothing new.
+     - high
+     - ``eco/`` also holds the ECO's design description, which names the
+       patched copies, and the ECO configuration reads it. The equivalence
+       script takes its reference folder as an argument.
+     - the rtl, equiv and bench items of ``invermere_me_eco``, and a proof
+       of the ECO's final netlist against the patched RTL (``eco-equiv``,
+       which also requires it to differ from release 1.1's RTL)
