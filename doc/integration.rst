@@ -1,8 +1,8 @@
 Invermere-ME integration notes
 ==============================
 
-``invermere_me`` is delivered as a flat hard block of 280.32 x 204.32 um
-with a 276 x 199.8 um core, twelve SRAM macros, three clock domains, 16 scan
+``invermere_me`` is delivered as a flat hard block of 280.32 x 198.18 um
+with a 276 x 193.86 um core, twelve SRAM macros, three clock domains, 16 scan
 chains and its own TAP. Its function, floorplan and clocking are
 specified in the Invermere-ME specification, and its ports and registers in
 the Invermere-ME interface specification. These notes give what the chip
@@ -227,8 +227,8 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of lengths
-equal to within two flops. In release 1.0 they held 13,836 flops, 12
-chains of 865 flops and 4 of 864. Every functional flop is on a chain
+equal to within two flops. In release 1.1 they hold 13 chains of 865
+flops and 3 of 864, with 463 lockup latches. Every functional flop is on a chain
 except the first stages of the synchronizers, the two test-mode
 synchronizers and the flops of the ``tck`` domain. Chains are ordered by
 clock branch (one clock gate's bank, or the ungated registers of a clock)
@@ -260,7 +260,7 @@ To use the chains:
    at up to 100 MHz. ``scan_en`` opens every clock gate, so every flop
    shifts whatever its functional enable. A load or unload takes one cycle
    for each flop of the longest chain (865 cycles, 8.65 us, in release
-   1.0).
+   1.1).
 
 4. Capture with ``scan_en`` low and ``scan_in`` held low, with the clocks
    at speed (``clk`` at 943 ps, ``clk_ring`` at 4 ns). The clock gates
@@ -270,3 +270,47 @@ In test mode every macro wrapper returns its functional write data as read
 data, so the logic behind the macros is tested by scan and the macros
 themselves by BIST. Test mode and BIST are described in the Invermere-ME
 BIST and TAP usage note.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a per-job iteration limit and raises the IDCODE to
+0x24D45001 (version 2). These are the only changes that the chip sees:
+
+* Job header bits 42:40 carry the limit (Invermere-ME interface
+  specification, section Jobs). A header with zero there, as every
+  release 1.1 header has, is refined exactly as in release 1.1, to the
+  cycle, so software that does not use the limit needs no change.
+* The IDCODE's version field reads 2 in place of 1, so a tester or the
+  chip's software can tell the two releases apart (Invermere-ME BIST and
+  TAP usage note, section Instructions).
+
+The change is a functional ECO on the routed release 1.1 block. Ports,
+pins, pin order, outline and the LEF abstract are those of release 1.1
+(to be confirmed from the ECO's views). ``make`` compares the ECO's abstract
+with release 1.1's and stops on any difference. The other views are
+written from the ECO's database, and the netlist, SPEF, SDC and scan
+chain definition name its new cells, so the chip must take the whole set
+of one release and never mix them. The scan chains keep their count and
+the two-flop bound, and the scan chain definition gives their lengths and
+lockups (figure from run release_1_2).
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+Each release is rebuilt from a fresh clone at its commit, with an empty
+build folder, by ``make signoff signoff_flags="--release -j 8"``:
+
+=======  ================================  ====================================
+release  commit                            views
+=======  ================================  ====================================
+1.0      f47858a                           ``build/views``
+1.1      77a72b3                           ``build/views``
+1.2      (commit of run release_1_2)       ``build/eco/views``, with release
+                                           1.1's in ``build/views``
+=======  ================================  ====================================
+
+A release 1.2 checkout first rebuilds the release 1.1 database from the
+committed release 1.1 files, then applies the ECO to it, and signs off
+both configurations, ``invermere_me`` for release 1.1 and
+``invermere_me_eco`` for release 1.2.
