@@ -8,9 +8,9 @@ requirements, the plan with its clock gating section and the release 1.0
 specification, RTL and flow. The iteration limit of release 1.2, made as
 a functional ECO, was reviewed from the requirements, the plan with its
 section on the ECO and parts of the release 1.1 specification, RTL,
-tests, flow and sign-off documentation. Each row gives the failing case, its
-severity, the fix taken (or the reason for none) and the test or run that
-covers it. Bench runs are named by their plusargs. A cover marked planned
+tests, flow and sign-off documentation. Each row gives the failing case,
+its severity, the fix taken (or the reason for none) and the test or run
+that covers it. Bench runs are named by their plusargs. A cover marked planned
 does not exist yet.
 
 First review

@@ -86,34 +86,34 @@ of n beats is taken in 2n cycles and the next header can follow at once.
 
 Header beat:
 
-========  =====  ==================================================
-bits      field  meaning
-========  =====  ==================================================
-1:0       wcode  width 8, 16, 32 for 0, 1, 2 (3 is taken as 2)
-3:2       hcode  height, as wcode
-6:4       prec   precision index 0 to 4 (5 to 7 are taken as 4)
-12:7      qp     QP, selects lambda
-13        wlast  last job of the current window
-15:14            zero
-22:16     bx     block column in the window, integer
-23               zero
-29:24     by     block row in the window, integer
-31:30            zero
-39:32     tag    returned with the result
-42:40     limit  iteration limit ``iter_limit``, 1 to 4 (0 and 5 to 7 are
-                 taken as 4), release 1.2 only
-63:43            zero
-79:64     mv0x   list 0 vector, quarter samples, two's complement
+========  ==========  ==================================================
+bits      field       meaning
+========  ==========  ==================================================
+1:0       wcode       width 8, 16, 32 for 0, 1, 2 (3 is taken as 2)
+3:2       hcode       height, as wcode
+6:4       prec        precision index 0 to 4 (5 to 7 are taken as 4)
+12:7      qp          QP, selects lambda
+13        wlast       last job of the current window
+15:14                 zero
+22:16     bx          block column in the window, integer
+23                    zero
+29:24     by          block row in the window, integer
+31:30                 zero
+39:32     tag         returned with the result
+42:40     iter_limit  iteration limit 1 to 4 (0 and 5 to 7 are taken as
+                      4), release 1.2 only
+63:43                 zero
+79:64     mv0x        list 0 vector, quarter samples, two's complement
 95:80     mv0y
-111:96    mv1x   list 1 vector
+111:96    mv1x        list 1 vector
 127:112   mv1y
-========  =====  ==================================================
+========  ==========  ==================================================
 
-Release 1.1 does not read bits 42:40, and a zero there means a limit
-of 4, so a job whose header holds zero in these bits runs exactly as in
-release 1.1, to the cycle. Bits 63:43 are not read in either release. The
-iteration limit and the result of a job cut at its limit are specified in
-the Invermere-ME specification, section Iteration.
+Release 1.1 does not read bits 42:40. In release 1.2 a zero there means
+a limit of 4, so a job whose header holds zero in these bits runs exactly
+as in release 1.1, to the cycle. Bits 63:43 are not read in either
+release. The iteration limit and the result of a job cut at its limit are
+specified in the Invermere-ME specification, section Iteration.
 
 Predictor beat: ``mvp0x``, ``mvp0y``, ``mvp1x`` and ``mvp1y`` in bits
 15:0, 31:16, 47:32 and 63:48. Bits 127:64 are zero.
