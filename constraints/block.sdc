@@ -47,9 +47,10 @@ foreach {register value} $mode_registers {
   # and BIST running is state RUN (code 01) of its controller, so each mode holds them.
   set_case_analysis [held_value $pin $value] $pin
 }
-# The flow may read shift with scan enable free (free_scan_enable), because
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, and hold repair would then miss every register behind a gate.
+# The flow may read shift with scan enable free (free_scan_enable), which
+# also times scan enable itself. Held at 1, it stops the rising clock edge at
+# every clock gate in OpenSTA with the kit's Liberty, but not in the router's
+# timer, which clocks the registers behind the gates in both readings.
 if {!$scan_enable || ![info exists ::free_scan_enable] || !$::free_scan_enable} {
   # The tester holds scan enable for the whole mode.
   set_case_analysis $scan_enable [get_ports scan_en]

@@ -145,10 +145,11 @@ set hold_margin 8.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_fanout 24
 set slvt_share_limit 0.32
-# Shift is read with scan enable free rather than held at 1. OpenSTA stops the
-# clock at a gate whose test enable is held (the router's own timer does not),
-# and hold repair on that reading would miss the registers behind the gates.
-# Sign-off holds it at 1.
+# Shift is read with scan enable free, where sign-off holds it at 1. The
+# router's timer clocks the registers behind the gates in both readings, and
+# only the free one times scan enable to the scan flops and gates. OpenSTA
+# with the kit's Liberty passes no rising edge through a gate whose test
+# enable is held at 1, and sign-off reads the gates without that condition.
 set shift_scan_enable free
 
 # routing layers
