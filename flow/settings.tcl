@@ -149,7 +149,7 @@ set slvt_share_limit 0.32
 # router's timer clocks the registers behind the gates in both readings, and
 # only the free one times scan enable to the scan flops and gates. OpenSTA
 # with the kit's Liberty passes no rising edge through a gate whose test
-# enable is held at 1, and sign-off reads the gates without that condition.
+# enable is held at 1, while sign-off's shift reports time through the gates.
 set shift_scan_enable free
 
 # routing layers
