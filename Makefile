@@ -74,6 +74,50 @@ $(eco_netlist): $(eco_synth_dir)/inputs.sha
 eco-sources: $(eco_dir)/sources
 eco-synth: $(eco_netlist)
 
+# release 1.2: the functional ECO's layout
+# The ECO's stages start from release 1.1's final database and write their
+# own databases in build/eco/flow. A stage runs again when its script, the
+# shared scripts or an earlier stage's stamp change.
+eco_flow_dir := $(eco_dir)/flow
+eco_stage_includes = $(stage_includes) flow/eco_common.tcl
+eco_stage_env = FLOW_OUT=$(abspath $(eco_flow_dir)) ECO_RELEASE_FLOW=$(abspath $(flow_dir)) \
+  ECO_NETLIST=$(abspath $(eco_netlist))
+eco_gds := $(eco_flow_dir)/invermere_me.gds
+
+$(eco_flow_dir)/functional_eco.sha: $(flow_dir)/final.sha $(eco_synth_dir)/inputs.sha
+$(eco_flow_dir)/eco_route.sha: $(eco_flow_dir)/functional_eco.sha
+$(eco_flow_dir)/eco_repair.sha: $(eco_flow_dir)/eco_route.sha
+$(eco_flow_dir)/eco_final.sha: $(eco_flow_dir)/eco_repair.sha
+$(eco_flow_dir)/functional_eco.odb: | $(flow_dir)/final.odb $(eco_netlist)
+$(eco_flow_dir)/eco_route.odb: | $(eco_flow_dir)/functional_eco.odb
+$(eco_flow_dir)/eco_repair.odb: | $(eco_flow_dir)/eco_route.odb
+$(eco_flow_dir)/final.odb: | $(eco_flow_dir)/eco_repair.odb
+
+$(eco_flow_dir)/%.sha: FORCE
+	$(call stamp,flow/$*.tcl $(eco_stage_includes) $(constraints) $(filter %.sha,$^))
+
+$(eco_flow_dir)/%.odb: $(eco_flow_dir)/%.sha
+	$(eco_stage_env) $(call route_stage,flow/$*.tcl,$(eco_flow_dir)/$*.log)
+
+$(eco_flow_dir)/final.odb: $(eco_flow_dir)/eco_final.sha
+	$(eco_stage_env) $(call route_stage,flow/eco_final.tcl,$(eco_flow_dir)/eco_final.log)
+
+$(eco_flow_dir)/final.def $(eco_flow_dir)/final.v: $(eco_flow_dir)/final.odb ;
+
+$(eco_flow_dir)/scan_chains.txt: $(eco_flow_dir)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
+	FLOW_OUT=$(abspath $(eco_flow_dir)) SCAN_DEF_STAGE=final \
+	  $(call route_stage,flow/scan_def.tcl,$(eco_flow_dir)/scan_def.log)
+
+# the GDS is merged as release 1.1's is, with its technology file
+$(eco_gds): $(eco_flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=invermere_me \
+	  -rd in_def=$(eco_flow_dir)/final.def -rd in_files="$(cell_gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(flow_dir)/invermere_me.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(eco_flow_dir)/gds.log 2>&1
+
+.PHONY: eco-final
+eco-final: $(eco_gds)
+
 # layout stages
 stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \
           route_global route_detail clock_balance eco final
