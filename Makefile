@@ -106,19 +106,11 @@ $(eco_flow_dir)/final.odb: $(eco_flow_dir)/eco_final.sha
 
 $(eco_flow_dir)/final.def $(eco_flow_dir)/final.v: $(eco_flow_dir)/final.odb ;
 
-$(eco_flow_dir)/scan_chains.txt: $(eco_flow_dir)/final.odb flow/scan_def.tcl flow/scan_trace.tcl
-	FLOW_OUT=$(abspath $(eco_flow_dir)) SCAN_DEF_STAGE=final \
-	  $(call route_stage,flow/scan_def.tcl,$(eco_flow_dir)/scan_def.log)
-
-# the GDS is merged as release 1.1's is, with its technology file
-$(eco_gds): $(eco_flow_dir)/final.odb $(flow_dir)/invermere_me.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=invermere_me \
-	  -rd in_def=$(eco_flow_dir)/final.def -rd in_files="$(cell_gds)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(flow_dir)/invermere_me.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(eco_flow_dir)/gds.log 2>&1
-
+# the GDS and the scan chain definition are made by the rules of release 1.1,
+# reading the ECO's run
 .PHONY: eco-final
-eco-final: $(eco_gds)
+eco-final: $(eco_flow_dir)/final.odb
+	$(MAKE) check_flow=$(eco_flow_dir) $(eco_gds) $(eco_flow_dir)/scan_chains.txt
 
 # layout stages
 stages := floorplan pdn scan_swap place_global scan_stitch place_detail cts repair \
@@ -560,7 +552,6 @@ equiv-release: $(netlist) $(flow_dir)/place_detail.v
 # release 1.2: the ECO's own checks
 # The project's checks run again on the ECO's final database, with the ECO's
 # RTL, bench, netlist and IDCODE, each into a folder of its own.
-eco_flow_dir := $(eco_dir)/flow
 eco_idcode := 24D45001
 eco_rtl = $(addprefix $(eco_rtl_dir)/,$(notdir $(rtl)))
 eco_check_vars = check_flow=$(eco_flow_dir) views_dir=$(eco_dir)/views checks_dir=$(eco_dir)/checks \
@@ -569,7 +560,7 @@ eco_check_vars = check_flow=$(eco_flow_dir) views_dir=$(eco_dir)/views checks_di
   power_busy_files="$(check_cells) $(check_macros) $(eco_flow_dir)/final.v $(eco_tb_dir)/me_job.sv \
     $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
 
-eco-checks: $(flow_dir)/power_sources.toml $(eco_netlist) eco-bench eco-equiv eco-lef
+eco-checks: $(flow_dir)/power_sources.toml $(eco_netlist) eco-final eco-bench eco-equiv eco-lef
 	$(MAKE) $(eco_check_vars) $(project_checks)
 	CHECK_STAGE=final FLOW_OUT=$(abspath $(eco_flow_dir)) \
 	  $(call route_stage,flow/check_floorplan.tcl,$(eco_flow_dir)/check_final.log)

@@ -88,13 +88,13 @@ committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
 
 # the ECO keeps release 1.1's layout
-# New cells stand only where fill stood, so the fill under them is removed and
-# the gaps around them are filled again.
+# New cells stand only where fill stood. The ECO stage removes the fill under
+# them and fills the gaps again, and lists the fill it removed. The comparison
+# leaves fill out and rejects an exception that matches no change, so none is
+# named.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the fill cells under the ECO's new cells are removed, and the gaps left are filled again"
 
 [[goal]]
 figure = "cells_moved"
