@@ -265,9 +265,10 @@ Iteration limit ECO review
        refill count as about 185,000 added cells.
      - high
      - The ECO starts from the final database, removes only the fill under
-       each new cell and fills the gaps left again. The frozen table's
-       exception names those fill cells with its reason, and the ECO's
-       cell goals count cells other than fill.
+       each new cell and fills the gaps left again. The ECO's cell goals
+       count cells other than fill. Sign-off's frozen comparison leaves
+       fill out, and rejects an exception that matches no change, so the
+       fill removed is listed by the ECO stage instead of named there.
      - frozen check of the ECO sign-off (``invermere_me_eco``) and its
        figures in the run record (``runs/release_1_2.rst``)
    * - R21

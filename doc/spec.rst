@@ -1223,8 +1223,11 @@ The ECO is signed off in a configuration of its own, ``invermere_me_eco``,
 with release 1.1's limits. It reads the patched RTL and testbench, the
 synthesized patched RTL and the ECO's final database. Its frozen table
 starts from release 1.1's final database and keeps ports, pins, pin order,
-outline and placement, with the displaced fill cells named as the only
-exception. Its own goals count cells other than fill:
+outline and placement. The comparison leaves fill cells out, so the fill
+that the new cells displace needs no exception, and an exception that
+matches no change is rejected. The ECO stage lists the fill it removed
+(``build/eco/flow/removed_fill.txt``). The goals count cells other than
+fill:
 
 ===============  ====================================================
 goal             limit
