@@ -247,6 +247,9 @@ figures_sources ?= $(check_flow)/power_sources.toml
 # the clock figures are read with sign-off's extraction, handed off as the SPEF
 figures_spef ?= $(views_spef)
 
+# RTL that the checks simulate, which the ECO's checks set to its patched copy
+check_rtl ?= $(rtl)
+
 # IDCODE that the netlist benches expect, and the other release's, which the
 # reset check must reject
 idcode ?= 14D45001
@@ -278,7 +281,7 @@ check-bist: $(check_cells) $(check_flow)/final.odb
 	grep -h '^FIGURE\|^MBIST' $(checks_dir)/bist.log $(checks_dir)/bist_fault.log
 
 check-reset: $(check_cells) $(check_flow)/final.odb
-	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
 	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_rtl.log)
 	! $(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(wrong_idcode),$(checks_dir)/reset_wrong_idcode.log)
 	grep -i -m 1 'IDCODE reads $(idcode), expected $(wrong_idcode)' $(checks_dir)/reset_wrong_idcode.log
@@ -365,7 +368,7 @@ power: $(check_cells) $(check_flow)/final.odb $(check_flow)/final.v $(power_spef
 # on a damaged copy or with a forced pin, which it must reject.
 gates_dir := $(checks_dir)/gates
 gate_sources := tests/gates/gate_check_pkg.sv tests/gates/gate_probe.sv
-gate_rtl_dir := $(patsubst %/,%,$(dir $(firstword $(rtl))))
+gate_rtl_dir := $(patsubst %/,%,$(dir $(firstword $(check_rtl))))
 gate_hold_netlist ?= $(netlist)
 gate_ungated_file ?= cand_lane.sv
 gate_reset_file ?= refine_ctrl.sv
@@ -375,10 +378,10 @@ check-gating: check-gate-hold check-gate-reset check-bist-rtl check-bist-gates c
 
 # the probes are written again whenever the RTL or netlist they come from changes
 $(gates_dir)/rtl/inputs.sha: FORCE
-	$(call stamp,$(rtl) tests/gates/rtl_banks.tcl)
+	$(call stamp,$(check_rtl) tests/gates/rtl_banks.tcl)
 
 $(gates_dir)/rtl/probes.sv: $(gates_dir)/rtl/inputs.sha
-	tclsh tests/gates/rtl_banks.tcl $@ $(rtl) > $(gates_dir)/rtl/banks.txt || { rm -f $@; cat $(gates_dir)/rtl/banks.txt; exit 1; }
+	tclsh tests/gates/rtl_banks.tcl $@ $(check_rtl) > $(gates_dir)/rtl/banks.txt || { rm -f $@; cat $(gates_dir)/rtl/banks.txt; exit 1; }
 	tail -n 1 $(gates_dir)/rtl/banks.txt
 
 $(gates_dir)/synth/inputs.sha: $(gate_hold_netlist) FORCE
@@ -395,7 +398,7 @@ $(gates_dir)/final/gates.txt: $(gates_dir)/final/inputs.sha
 
 # hold of every gate under traffic, on the RTL and the synthesized netlist
 check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/gates.txt
-	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_rtl.f
 	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
@@ -415,7 +418,7 @@ check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/ga
 
 # a reset of each domain alone reaches the gated banks, on the RTL
 check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
-	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) $(gate_sources) \
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_rtl.f
 	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_rtl.log)
 	tclsh tests/cases/gate_mutants.tcl no_reset $(gate_reset_file) $(gate_rtl_dir) $(gates_dir)/no_reset
@@ -427,11 +430,11 @@ check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
 
 # BIST through the TAP on the RTL, with and without a faulty macro, and with
 # the gates of mbist held open, which fails good macros
-check-bist-rtl: $(check_cells) $(rtl)
+check-bist-rtl: $(check_cells) $(check_rtl)
 	mkdir -p $(gates_dir)
-	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rtl) tests/netlist/mbist_tb.sv > $(gates_dir)/bist_rtl.f
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) tests/netlist/mbist_tb.sv > $(gates_dir)/bist_rtl.f
 	$(call check_simulate,$(gates_dir)/bist_rtl.f,mbist_tb,,$(gates_dir)/bist_rtl.log)
-	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(rtl) tests/netlist/mbist_tb.sv \
+	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(check_rtl) tests/netlist/mbist_tb.sv \
 	  > $(gates_dir)/bist_rtl_fault.f
 	$(call check_simulate,$(gates_dir)/bist_rtl_fault.f,mbist_tb,+faulty_macro=$(bist_fault) \
 	  +expect_fail=$(bist_fault_mask),$(gates_dir)/bist_rtl_fault.log)
@@ -555,7 +558,7 @@ equiv-release: $(netlist) $(flow_dir)/place_detail.v
 eco_idcode := 24D45001
 eco_rtl = $(addprefix $(eco_rtl_dir)/,$(notdir $(rtl)))
 eco_check_vars = check_flow=$(eco_flow_dir) views_dir=$(eco_dir)/views checks_dir=$(eco_dir)/checks \
-  power_dir=$(eco_dir)/power rtl="$(eco_rtl)" gate_hold_netlist=$(eco_netlist) idcode=$(eco_idcode) \
+  power_dir=$(eco_dir)/power check_rtl="$(eco_rtl)" gate_hold_netlist=$(eco_netlist) idcode=$(eco_idcode) \
   figures_sources=$(flow_dir)/power_sources.toml \
   power_busy_files="$(check_cells) $(check_macros) $(eco_flow_dir)/final.v $(eco_tb_dir)/me_job.sv \
     $(eco_tb_dir)/me_ref_model.sv $(eco_tb_dir)/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
