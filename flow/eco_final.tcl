@@ -32,7 +32,8 @@ proc count_matches {file pattern} {
   return $count
 }
 
-# fill cells displaced by the ECO, for the frozen comparison's exceptions
+# fill cells displaced by the ECO
+# The frozen comparison leaves fill out, so these are listed here instead.
 set removed {}
 foreach stage {functional_eco eco_repair} {
   lappend removed {*}[file_lines $out_dir/removed_fill_$stage.txt]
