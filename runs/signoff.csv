@@ -18,3 +18,22 @@ invermere_me,setup_slack_ns,0.086657
 invermere_me,synth_cells,68530
 invermere_me,timed_endpoints,124983
 invermere_me,wire_length_um,1.03563e+06
+invermere_me_eco,bench_busy_from_ns,15767.8
+invermere_me_eco,bench_busy_to_ns,15947.9
+invermere_me_eco,bench_jobs_per_us,0.7688
+invermere_me_eco,bench_loop_cycles,14
+invermere_me_eco,bench_mbist_cycles,2564
+invermere_me_eco,bench_step_cycles,192
+invermere_me_eco,cell_area_um2,12503.1
+invermere_me_eco,core_area_um2,53504.2
+invermere_me_eco,die_area_um2,55553.8
+invermere_me_eco,excepted_endpoints,2274
+invermere_me_eco,exceptions,16
+invermere_me_eco,hold_slack_ns,0.008132
+invermere_me_eco,max_delays_ns,0.943
+invermere_me_eco,period_ns,0.943
+invermere_me_eco,power_mw,103.37
+invermere_me_eco,setup_slack_ns,0.086657
+invermere_me_eco,synth_cells,68960
+invermere_me_eco,timed_endpoints,125055
+invermere_me_eco,wire_length_um,1.03607e+06
