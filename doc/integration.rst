@@ -286,14 +286,16 @@ Release 1.2 adds a per-job iteration limit and raises the IDCODE to
   TAP usage note, section Instructions).
 
 The change is a functional ECO on the routed release 1.1 block. Ports,
-pins, pin order, outline and the LEF abstract are those of release 1.1
-(to be confirmed from the ECO's views). ``make`` compares the ECO's abstract
-with release 1.1's and stops on any difference. The other views are
+pins, pin order, outline and the LEF abstract are those of release 1.1.
+``make`` compares the ECO's abstract with release 1.1's and stops on any
+difference, and in the release run the two LEF files were equal byte for
+byte (run ``release_1_2``). The other views are
 written from the ECO's database, and the netlist, SPEF, SDC and scan
 chain definition name its new cells, so the chip must take the whole set
 of one release and never mix them. The scan chains keep their count and
 the two-flop bound, and the scan chain definition gives their lengths and
-lockups (figure from run release_1_2).
+lockups: 865 to 867 flops with 463 lockup latches, none added (run
+``release_1_2``).
 
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +308,7 @@ release  commit                            views
 =======  ================================  ====================================
 1.0      f47858a                           ``build/views``
 1.1      77a72b3                           ``build/views``
-1.2      (commit of run release_1_2)       ``build/eco/views``, with release
+1.2      d4e5312                           ``build/eco/views``, with release
                                            1.1's in ``build/views``
 =======  ================================  ====================================
 

@@ -1243,14 +1243,15 @@ The figures of the ECO come from the run ``release_1_2``:
 =================================  ==================================
 figure                             release 1.2
 =================================  ==================================
-cells added, other than fill       (figure from run release_1_2)
-fill cells removed and refilled    (figure from run release_1_2)
-cells moved, removed, resized      (figure from run release_1_2)
-nets rerouted                      (figure from run release_1_2)
-lockup latches added               (figure from run release_1_2)
-chain lengths                      (figure from run release_1_2)
-worst setup of the new paths, SS   (figure from run release_1_2)
-worst hold of the new paths, FF    (figure from run release_1_2)
+cells added, other than fill       23 (9 SDFHx1, 7 INVx1, 3 XNOR2x1,
+                                   2 AO32x1, 1 AO222x2, 1 NOR2x1)
+fill cells removed and refilled    43 removed, 63 placed in the gaps
+cells moved, removed, resized      0, 0, 0
+nets rerouted                      58 (sign-off), 51 with changed pins
+lockup latches added               0 (463 in all)
+chain lengths                      865 to 867
+worst setup of the new paths, SS   +153.5 ps
+worst hold of the new paths, FF    +10.0 ps
 =================================  ==================================
 
 Telling the releases apart

@@ -124,6 +124,17 @@ of each run that decided something is beside this table.
      - 0
      - 52.5%
 
+   * - `release_1_2`_
+     - release 1.1 and the ECO, 23 cells added
+     - 276 x 193.86
+     - ECO stages, GDS, views, sign-off
+     - +153.5 (new paths only)
+     - 0
+     - +10.0 (new paths only)
+     - 0
+     - 0
+     - 52.5%
+
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
 .. _three_lanes_276: three_lanes_276.rst
@@ -134,6 +145,7 @@ of each run that decided something is beside this table.
 .. _gated_outline_1: release_1_1_first_pass.rst
 .. _release_1_1_try: release_1_1.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
@@ -157,6 +169,9 @@ The first layouts of the gated design and the attempts on its global
 route overflow are in ``release_1_1_first_pass.rst``, and its logic power
 in ``power_release_1_0.rst`` and ``power_release_1_1.rst``. For release
 1.1, ``signoff.csv`` was renewed by a run of its own with ``--record``
-(``release_1_1.rst``).
+(``release_1_1.rst``). Release 1.2's ECO configuration has its own rows
+there, written in the same way (``release_1_2.rst``). The ECO's row in the
+table gives its stage's timing of the paths through its new cells alone;
+sign-off's figures for the whole block are in ``release_1_2.rst``.
 
 .. _trial_synthesis: trial_synthesis.rst
