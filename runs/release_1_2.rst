@@ -19,7 +19,26 @@ ECO's final netlist against the patched RTL and against release 1.1's
 RTL, the comparison of the two abstracts, the ECO's views and their check,
 and scan, BIST, reset, figures, gate and power runs on the ECO's final
 database. It then ran ``signoff run`` on both configurations with
-``--release -j 8``. Its verdicts are added here once it ends.
+``--release -j 8``. It took 133 minutes on the 15-core machine.
+The two sign-off runs ended:
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed, 695 s
+   PASS  drc          3 of 3 items passed, 2046 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS invermere_me: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  frozen       5 of 5 items passed, 257 s
+   PASS  slack        96 of 96 items passed, 1027 s
+   PASS  drc          3 of 3 items passed, 2055 s
+   PASS  mutants      2 of 2 items passed, 2172 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS invermere_me_eco: 31 passed; not applicable: antenna, levels, faults
+
+The figures of both configurations equal those of the working runs below,
+and the ECO's final DEF is byte for byte the working build's.
 
 Every line of both sign-off summaries, with their notes on estimates and
 sampling, is in ``signoff_release_1_2.txt``.
