@@ -1247,7 +1247,8 @@ cells added, other than fill       23 (9 SDFHx1, 7 INVx1, 3 XNOR2x1,
                                    2 AO32x1, 1 AO222x2, 1 NOR2x1)
 fill cells removed and refilled    43 removed, 63 placed in the gaps
 cells moved, removed, resized      0, 0, 0
-nets rerouted                      58 (sign-off), 51 with changed pins
+nets rerouted                      58 (23 new, 28 with changed pins,
+                                   7 neighbours rerouted)
 lockup latches added               0 (463 in all)
 chain lengths                      865 to 867
 worst setup of the new paths, SS   +153.5 ps

@@ -115,9 +115,27 @@ nets rerouted      none         58
 
 Sign-off leaves fill out of the comparison, so the 43 fill cells removed
 and the 63 placed again are not in its figures; ``build/eco/flow/
-removed_fill.txt`` lists the removed ones. Sign-off counts 58 rerouted
-nets against the stage's 51 nets whose pins changed. The difference was
-not traced.
+removed_fill.txt`` lists the removed ones.
+
+Sign-off counts 58 rerouted nets against the stage's 51 nets whose pins
+changed. A comparison of the NETS sections of release 1.1's final DEF and
+the ECO's, both from this run, accounts for all 58:
+
+=====================================  =====
+nets                                   count
+=====================================  =====
+new, driven or loaded by a new cell    23
+same name, pins changed                28
+same name and pins, wiring changed     7
+=====================================  =====
+
+The first two rows are exactly the stage's list
+(``rerouted_functional_eco.txt``). Of the other seven, six are data nets
+and one is a scan enable branch (``net4209``, 11 SE pins). None is a
+clock. Every changed segment lies between x 233 and 252 um and y 142 and
+169 um, among the new cells (x 226 to 248 um, y 143 to 174 um). The
+detailed router rerouted 8 to 14 segments of each to clear spacing to the
+new wires. Their timing is in sign-off's slack check, which passed.
 
 New paths
 ---------
