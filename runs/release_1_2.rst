@@ -213,8 +213,13 @@ Not checked
   of the flow's checks.
 - One fault of the limit logic is not visible at the ports: a controller
   that reads the pending header's limit directly, without the descriptor
-  bank, passes the bench, because the next header enters the pending bank
-  only after the controller has taken the job behind it.
+  bank, passes the bench. The next header can be written into the pending
+  bank no earlier than the clock edge on which the controller loads the
+  job before it. The header needs the job slot that the controller frees
+  in the cycle before it goes idle, and the pending bank that empties in
+  the cycle before that job is offered, while an idle controller loads an
+  offered job at once. The pending bank therefore still holds the taken
+  job's limit when it is read (argued from the RTL, not proved).
 - Sign-off's DRC samples windows of the die, as for release 1.1.
 - The release 1.1 stages' own incremental global routes (clock balance and
   hold ECO) are still not checked for overflow; the ECO's two stages are.
