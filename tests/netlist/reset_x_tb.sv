@@ -60,9 +60,19 @@ module reset_x_tb;
     .scan_out       (scan_out)
   );
 
-  always begin
-    #471 clk = 1'b1;
-    #472 clk = 1'b0;
+  // core clock from +period_ns (default 943 ps) as two halves, the second
+  // one picosecond longer for an odd period
+  real period_ns = 0.943;
+  int  clk_low_ps;
+  int  clk_high_ps;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_low_ps;
+    forever begin
+      #(clk_low_ps) clk = 1'b1;
+      #(clk_high_ps) clk = 1'b0;
+    end
   end
   always #2000 clk_ring = ~clk_ring;
   always #10000 tck = ~tck;
