@@ -11,6 +11,7 @@ source $flow_dir/clock_sizing.tcl
 set corners ss
 open_stage route_detail 1 func
 set_routing_layers -signal $signal_layers -clock $clock_layers
+prepare_incremental_route
 global_route -start_incremental
 read_spef $out_dir/route_detail.spef
 
@@ -26,6 +27,7 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_balance.rpt
+report_overflow clock_balance $out_dir/congestion_balance.rpt 1
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $out_dir/balance_drc.rpt \

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the extraction is read after the incremental route begins, which would
 # otherwise time the block on its global routes
+prepare_incremental_route
 global_route -start_incremental
 read_spef $out_dir/clock_balance.spef
 report_worst_slack -min
@@ -17,10 +18,12 @@ report_tns -min
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 5
 set_dont_use $hold_cells
+check_slvt_share eco
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
+report_overflow eco $out_dir/congestion_eco.rpt 1
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $out_dir/eco_drc.rpt \

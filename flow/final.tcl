@@ -8,6 +8,7 @@ check_placement
 
 # database and DEF are written before extraction, which drops the router's
 # patches.
+check_slvt_share final
 save_stage final 1
 write_verilog $out_dir/final.v
 

@@ -35,13 +35,13 @@ for {set pair 0} {$pair < $m7_pairs} {incr pair} {
 # straps are centred a quarter pitch either side of each bump column and row,
 # so every bump square holds three straps of each supply. The offset places
 # a strap's centre, not its edge.
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+# M8 may be wider than M9, up to the layer's maximum width.
 lassign $bump_origin origin_x origin_y
 set offset_x [expr {fmod($origin_x - $mesh_pitch / 4 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
 set offset_y [expr {fmod($origin_y - $mesh_pitch / 4 - $core_margin + 8 * $mesh_pitch, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$mesh_pitch / 2 - $m8_width}] \
   -pitch $mesh_pitch -offset $offset_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $offset_x -starts_with POWER
 
 # via stacks
@@ -52,6 +52,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# current-block macros
+# Their column lies under an M7 band, where no via stack may stand, so
+# their supply reaches them through M6 from the pairs beside the band. A
+# grid of their own, reaching past the band's edges, gives them closer
+# and wider M5 and M6 straps, joined to the M7 pairs where they cross.
+if {$current_block_grid} {
+  define_pdn_grid -name current_blocks -macro -instances {u_cur_[01]\.u_mem} -halo $current_block_halo
+  add_pdn_stripe -grid current_blocks -layer M5 -width $current_block_m5_width -pitch $current_block_pitch \
+    -offset [expr {$current_block_pitch / 4}]
+  add_pdn_stripe -grid current_blocks -layer M6 -width $current_block_m6_width -pitch $current_block_pitch \
+    -offset [expr {$current_block_pitch / 4}]
+  add_pdn_connect -grid current_blocks -layers {M4 M5}
+  add_pdn_connect -grid current_blocks -layers {M5 M6}
+  add_pdn_connect -grid current_blocks -layers {M6 M7} -cut_pitch 0.078
+}
 
 # macro pin connections
 define_pdn_grid -name macros -macro -cells {fakeram.*} -halo $macro_halo

@@ -27,9 +27,14 @@ foreach list {0 1} {
     if {$list == 0} {
       set top [expr {[$west yMin] / double($dbu)}]
       set bottom [expr {$top - $mouth_depth}]
+      set channel [list $left $top $right [expr {[$west yMax] / double($dbu)}]]
     } else {
       set bottom [expr {[$west yMax] / double($dbu)}]
       set top [expr {$bottom + $mouth_depth}]
+      set channel [list $left [expr {[$west yMin] / double($dbu)}] $right $bottom]
+    }
+    if {$channel_thinning} {
+      lappend mouths [create_blockage -region $channel -max_density $channel_density]
     }
     lappend mouths [create_blockage -region [list $left $bottom $right $top] -max_density $mouth_density]
   }

@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
@@ -66,22 +66,5 @@ if {$untimed} {
   error "repair: $untimed scan inputs or lockup latches without shift hold"
 }
 
-# SLVT cell share
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts [format "repair: %d cells, %d SLVT (%.1f%%, limit %.0f%%)" $cells $slvt \
-  [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
-if {$slvt > $slvt_share_limit * $cells} {
-  error "repair: SLVT share over its limit"
-}
+check_slvt_share repair
 save_stage repair 1

@@ -19,7 +19,7 @@ report_worst_slack -min
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_dont_use $hold_cells
@@ -32,4 +32,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_overflow route_global $out_dir/congestion_repair.rpt 1
+check_slvt_share route_global
 save_stage route_global

@@ -79,8 +79,15 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pairs 5
 set mesh_width 1.6
+set m8_width $mesh_width
 set mesh_pitch 6.25
 set bump_pitch 50.0
+# a denser M5 and M6 grid of its own over the current-block macros
+set current_block_grid 0
+set current_block_halo {2.0 2.0 2.0 2.0}
+set current_block_pitch 2.7
+set current_block_m5_width 0.216
+set current_block_m6_width 0.576
 set bump_origin {25.0 25.0}
 set bump_size 16.0
 
@@ -108,6 +115,9 @@ set place_routing_target 0.9
 set cell_padding 1
 set mouth_depth 25.0
 set mouth_density 40
+# the channel itself, between the facing pins, may be thinned too
+set channel_thinning 0
+set channel_density 20
 set corridor_width 12.0
 
 # clock tree
@@ -145,6 +155,8 @@ set hold_margin 8.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_fanout 24
 set slvt_share_limit 0.32
+# setup moves of every repair; empty allows all of the router's moves
+set setup_moves {}
 # Shift is read with scan enable free, where sign-off holds it at 1. The
 # router's timer clocks the registers behind the gates in both readings, and
 # only the free one times scan enable to the scan flops and gates. OpenSTA
@@ -165,6 +177,10 @@ set upper_adjustment 0.1
 # without overflow in both passes, so it is none again. An overflow that
 # returns is to be listed in signoff/pending before this is raised.
 set route_overflow_listed 0
+# Release 1.1's incremental global routes (clock balance, hold repair) stay
+# as released and report their overflow without stopping. Later layouts stop
+# on any overflowed edge of an incremental route.
+set incremental_overflow_stops 0
 
 proc read_libraries {} {
   global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files
@@ -243,10 +259,80 @@ proc open_stage {name {built 0} {modes {}}} {
   set_dont_use $dont_use_cells
 }
 
+proc repair_setup {} {
+  global setup_margin setup_moves
+  if {[llength $setup_moves]} {
+    repair_timing -setup -setup_margin $setup_margin -sequence [join $setup_moves ,]
+  } else {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+}
+
+# SLVT share of the standard cells, checked after every stage that can swap
+proc check_slvt_share {stage} {
+  global slvt_share_limit
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: %d cells, %d SLVT (%.1f%%, limit %.0f%%)" $stage $cells $slvt \
+    [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
+  if {$slvt > $slvt_share_limit * $cells} {
+    error "$stage: SLVT share over its limit"
+  }
+}
+
+# overflowed gcell edges in a global route's congestion report
+proc report_overflow {stage report incremental} {
+  global incremental_overflow_stops
+  set overflowed 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflowed [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "$stage: global route overflow $overflowed gcell edges"
+  if {$incremental && $overflowed && $incremental_overflow_stops} {
+    # kept under another name for reading, so that make never takes it as the stage
+    write_db $::out_dir/${stage}_overflow.odb
+    error "$stage: the incremental global route ends with $overflowed overflowed gcell edges"
+  }
+  return $overflowed
+}
+
+# The database keeps the markers of the last global route, and an
+# incremental route that stores none of its own writes those into its
+# report, so they are cleared before a route whose overflow stops the flow.
+proc prepare_incremental_route {} {
+  global incremental_overflow_stops
+  if {!$incremental_overflow_stops} {
+    return
+  }
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc save_stage {name {def 0}} {
   global out_dir
   write_db $out_dir/$name.odb
   if {$def} {
     write_def $out_dir/$name.def
   }
+}
+
+# speed grade
+# A grade's own settings file is read last and changes only what it names.
+set grade_settings [env_or FLOW_GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
 }
