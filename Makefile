@@ -13,18 +13,26 @@ views_dir ?= $(build)/views
 ci_dir ?= $(build)/ci
 
 rtl := $(sort $(wildcard rtl/*.sv))
-constraints := $(sort $(wildcard constraints/*.sdc))
+# RTL folder that synthesis reads (rtl/ when empty) and the constraint set
+synth_rtl_dir ?=
+sdc_dir ?= constraints
+constraints := $(sort $(wildcard $(sdc_dir)/*.sdc))
 netlist := $(synth_dir)/invermere_me.v
+# a speed grade's own layout settings, read after the common ones
+grade_settings ?=
+# core clock period of the netlist benches and the power run
+core_period_ns ?= 0.943
 
 export FLOW_NETLIST := $(abspath $(netlist))
-export FLOW_SDC := $(abspath constraints/func.sdc)
+export FLOW_SDC := $(abspath $(sdc_dir)/func.sdc)
 export FLOW_OUT := $(abspath $(flow_dir))
+export FLOW_GRADE_SETTINGS := $(if $(grade_settings),$(abspath $(grade_settings)))
 
 PYTHON_EXE ?= python3
 
 .PHONY: all synth eco-sources eco-synth eco-bench eco-checks eco-equiv eco-lef floorplan place cts route final picture views signoff check-scan check-bist check-reset check-figures check-lef \
         check-gating check-gate-hold check-gate-reset check-bist-rtl check-bist-gates check-scan-gates check-gate-idle power \
-        clock-report ci equiv-release clean FORCE
+        clock-report unit-paths ci equiv-release clean FORCE
 all: final
 
 # content stamps
@@ -41,7 +49,7 @@ $(synth_dir)/inputs.sha: FORCE
 	$(call stamp,$(rtl) $(constraints) tools/synth.tcl,LANES=$(LANES))
 
 $(netlist): $(synth_dir)/inputs.sha
-	$(call synthesize,$(synth_dir),$(LANES),constraints/func.sdc)
+	$(call synthesize,$(synth_dir),$(LANES),$(sdc_dir)/func.sdc,$(synth_rtl_dir))
 
 synth: $(netlist)
 
@@ -128,7 +136,7 @@ previous_route_detail := $(flow_dir)/route_global
 previous_clock_balance := $(flow_dir)/route_detail
 previous_eco := $(flow_dir)/clock_balance
 previous_final := $(flow_dir)/eco
-stage_includes := flow/settings.tcl flow/scan_trace.tcl flow/clock_sizing.tcl
+stage_includes := flow/settings.tcl flow/scan_trace.tcl flow/clock_sizing.tcl $(grade_settings)
 
 $(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))
 $(foreach stage,$(filter-out floorplan,$(stages)),$(eval $(flow_dir)/$(stage).odb: | $(previous_$(stage)).odb))
@@ -229,10 +237,11 @@ check-lef: $(views_lef)
 # its database. signoff_flags=--release runs them with the release bars.
 signoff_flags ?=
 project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
-signoff: $(project_checks) eco-checks
+signoff: $(project_checks) eco-checks grade-checks
 	signoff run signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 	signoff run signoff/invermere_me_eco.toml $(signoff_flags)
+	signoff run signoff/invermere_me_1200.toml $(signoff_flags)
 
 # project checks on the final database
 # check_flow may name another routed run, which is then read as it stands.
@@ -273,21 +282,21 @@ check-scan: $(check_cells) $(scan_def) $(check_flow)/final.odb
 check-bist: $(check_cells) $(check_flow)/final.odb
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
 	  tests/netlist/mbist_tb.sv > $(checks_dir)/bist.f
-	$(call check_simulate_netlist,$(checks_dir)/bist.f,mbist_tb,,$(checks_dir)/bist.log)
+	$(call check_simulate_netlist,$(checks_dir)/bist.f,mbist_tb,+period_ns=$(core_period_ns),$(checks_dir)/bist.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(check_flow)/final.v \
 	  tests/netlist/mbist_tb.sv > $(checks_dir)/bist_fault.f
-	$(call check_simulate_netlist,$(checks_dir)/bist_fault.f,mbist_tb,+faulty_macro=$(bist_fault) \
+	$(call check_simulate_netlist,$(checks_dir)/bist_fault.f,mbist_tb,+period_ns=$(core_period_ns) +faulty_macro=$(bist_fault) \
 	  +expect_fail=$(bist_fault_mask),$(checks_dir)/bist_fault.log)
 	grep -h '^FIGURE\|^MBIST' $(checks_dir)/bist.log $(checks_dir)/bist_fault.log
 
 check-reset: $(check_cells) $(check_flow)/final.odb
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_rtl.f
-	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_rtl.log)
-	! $(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(wrong_idcode),$(checks_dir)/reset_wrong_idcode.log)
+	$(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+period_ns=$(core_period_ns) +reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_rtl.log)
+	! $(call check_simulate,$(checks_dir)/reset_rtl.f,reset_x_tb,+period_ns=$(core_period_ns) +reset_cycles=$(reset_cycles) +idcode=$(wrong_idcode),$(checks_dir)/reset_wrong_idcode.log)
 	grep -i -m 1 'IDCODE reads $(idcode), expected $(wrong_idcode)' $(checks_dir)/reset_wrong_idcode.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v \
 	  tests/netlist/reset_x_tb.sv > $(checks_dir)/reset_netlist.f
-	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_netlist.log)
+	$(call check_simulate_netlist,$(checks_dir)/reset_netlist.f,reset_x_tb,+period_ns=$(core_period_ns) +reset_cycles=$(reset_cycles) +idcode=$(idcode),$(checks_dir)/reset_netlist.log)
 	grep -h '^RESET' $(checks_dir)/reset_rtl.log $(checks_dir)/reset_netlist.log
 
 check-figures: $(check_flow)/final.odb $(figures_sources) $(figures_spef)
@@ -318,6 +327,16 @@ clock-report: $(flow_dir)/$(clock_stage).odb
 	  > $(flow_dir)/clock_report_$(clock_stage).out 2>&1 || { tail -n 20 $(flow_dir)/clock_report_$(clock_stage).out; exit 1; }
 	cat $(flow_dir)/clock_$(clock_stage)_ss.rpt
 
+# worst setup paths at SS by unit on a saved stage, in one mode
+paths_stage ?= place_detail
+paths_mode ?= func
+paths_built = $(if $(filter floorplan pdn scan_swap place_global scan_stitch place_detail,$(paths_stage)),0,1)
+unit-paths: $(flow_dir)/$(paths_stage).odb
+	UNIT_PATHS_STAGE=$(paths_stage) UNIT_PATHS_MODE=$(paths_mode) UNIT_PATHS_BUILT=$(paths_built) \
+	  $(call route_stage,flow/unit_paths.tcl,$(flow_dir)/unit_paths_$(paths_stage)_$(paths_mode).log) \
+	  > $(flow_dir)/unit_paths_$(paths_stage)_$(paths_mode).out 2>&1 || { tail -n 20 $(flow_dir)/unit_paths_$(paths_stage)_$(paths_mode).out; exit 1; }
+	sed -n '/^unit_paths:/,/^tns/p' $(flow_dir)/unit_paths_$(paths_stage)_$(paths_mode).out
+
 # logic power at TT on the final netlist's own activity
 # The workload runs twice with one seed. The first run gives the busy window,
 # and the second dumps the netlist over that window and ends there.
@@ -339,17 +358,17 @@ power: $(check_cells) $(check_flow)/final.odb $(check_flow)/final.v $(power_spef
 	mkdir -p $(power_dir)
 	rm -f $(power_dir)/busy.vcd $(power_dir)/idle.vcd
 	printf '%s\n' +incdir+tests/netlist $(power_busy_files) > $(power_dir)/busy.f
-	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+test=workload,$(power_dir)/workload.log)
+	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+period_ns=$(core_period_ns) +test=workload,$(power_dir)/workload.log)
 	grep -q '^BENCH PASS' $(power_dir)/workload.log || { tail -n 20 $(power_dir)/workload.log; exit 1; }
 	from=$$(awk '$$2 == "busy_from_ns" {print $$3}' $(power_dir)/workload.log); \
 	to=$$(awk '$$2 == "busy_to_ns" {print $$3}' $(power_dir)/workload.log); \
 	test -n "$$from" -a -n "$$to" || { echo "power: no busy window in $(power_dir)/workload.log"; exit 1; }; \
-	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+test=workload +activity_from_ns=$$from \
+	$(call check_simulate_netlist,$(power_dir)/busy.f,busy_activity_tb,+period_ns=$(core_period_ns) +test=workload +activity_from_ns=$$from \
 	  +activity_to_ns=$$to +activity_file=$(abspath $(power_dir))/busy.vcd,$(power_dir)/busy.log)
 	grep -h '^FIGURE busy\|^BENCH' $(power_dir)/workload.log
 	grep -h '^FIGURE activity' $(power_dir)/busy.log
 	printf '%s\n' +incdir+tests/netlist $(power_idle_files) > $(power_dir)/idle.f
-	$(call check_simulate_netlist,$(power_dir)/idle.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	$(call check_simulate_netlist,$(power_dir)/idle.f,idle_activity_tb,+period_ns=$(core_period_ns) +idle_cycles=$(idle_cycles) \
 	  +activity_file=$(abspath $(power_dir))/idle.vcd,$(power_dir)/idle.log)
 	grep -h '^FIGURE idle\|^IDLE' $(power_dir)/idle.log
 	$(call power_report,busy,$(power_dir)/busy.vcd,busy_activity_tb/bench/dut,$(power_dir)) \
@@ -400,19 +419,19 @@ $(gates_dir)/final/gates.txt: $(gates_dir)/final/inputs.sha
 check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/gates.txt
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_rtl.f
-	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_rtl.log)
+	$(call check_simulate,$(gates_dir)/hold_rtl.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=traffic +idcode=$(idcode),$(gates_dir)/hold_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_netlist.f
-	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_netlist.log)
+	$(call check_simulate_netlist,$(gates_dir)/hold_netlist.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=traffic +idcode=$(idcode),$(gates_dir)/hold_netlist.log)
 	tclsh tests/cases/gate_mutants.tcl ungated $(gate_ungated_file) $(gate_rtl_dir) $(gates_dir)/ungated
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/ungated/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/hold_ungated.f
-	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_ungated.log)
+	! $(call check_simulate,$(gates_dir)/hold_ungated.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=traffic +idcode=$(idcode),$(gates_dir)/hold_ungated.log)
 	grep -m 1 'changed with the gate closed' $(gates_dir)/hold_ungated.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gate_hold_netlist) $(gate_sources) \
 	  $(gates_dir)/synth/gate_probes.sv $(gates_dir)/synth/gate_stuck_open.sv tests/gates/gate_traffic_tb.sv \
 	  > $(gates_dir)/hold_stuck.f
-	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+test=traffic +idcode=$(idcode),$(gates_dir)/hold_stuck.log)
+	! $(call check_simulate_netlist,$(gates_dir)/hold_stuck.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=traffic +idcode=$(idcode),$(gates_dir)/hold_stuck.log)
 	grep -m 1 'rose with the latched enable low' $(gates_dir)/hold_stuck.log
 	grep -h '^gates \|^GATE NEVER\|^GATES' $(gates_dir)/hold_rtl.log $(gates_dir)/hold_netlist.log
 
@@ -420,11 +439,11 @@ check-gate-hold: $(check_cells) $(gates_dir)/rtl/probes.sv $(gates_dir)/synth/ga
 check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_rtl.f
-	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_rtl.log)
+	$(call check_simulate,$(gates_dir)/reset_rtl.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=resets +idcode=$(idcode),$(gates_dir)/reset_rtl.log)
 	tclsh tests/cases/gate_mutants.tcl no_reset $(gate_reset_file) $(gate_rtl_dir) $(gates_dir)/no_reset
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/no_reset/*.sv $(gate_sources) \
 	  $(gates_dir)/rtl/probes.sv tests/gates/gate_traffic_tb.sv > $(gates_dir)/reset_mutant.f
-	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+test=resets +idcode=$(idcode),$(gates_dir)/reset_mutant.log)
+	! $(call check_simulate,$(gates_dir)/reset_mutant.f,gate_traffic_tb,+period_ns=$(core_period_ns) +test=resets +idcode=$(idcode),$(gates_dir)/reset_mutant.log)
 	grep -m 1 'closed in a reset cycle' $(gates_dir)/reset_mutant.log
 	grep -h '^gate reset\|^GATE RESET\|^GATES' $(gates_dir)/reset_rtl.log
 
@@ -433,17 +452,17 @@ check-gate-reset: $(check_cells) $(gates_dir)/rtl/probes.sv
 check-bist-rtl: $(check_cells) $(check_rtl)
 	mkdir -p $(gates_dir)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_rtl) tests/netlist/mbist_tb.sv > $(gates_dir)/bist_rtl.f
-	$(call check_simulate,$(gates_dir)/bist_rtl.f,mbist_tb,,$(gates_dir)/bist_rtl.log)
+	$(call check_simulate,$(gates_dir)/bist_rtl.f,mbist_tb,+period_ns=$(core_period_ns),$(gates_dir)/bist_rtl.log)
 	printf '%s\n' +incdir+tests/netlist $(check_cells) tests/cases/faulty_macros.v $(check_rtl) tests/netlist/mbist_tb.sv \
 	  > $(gates_dir)/bist_rtl_fault.f
-	$(call check_simulate,$(gates_dir)/bist_rtl_fault.f,mbist_tb,+faulty_macro=$(bist_fault) \
+	$(call check_simulate,$(gates_dir)/bist_rtl_fault.f,mbist_tb,+period_ns=$(core_period_ns) +faulty_macro=$(bist_fault) \
 	  +expect_fail=$(bist_fault_mask),$(gates_dir)/bist_rtl_fault.log)
 	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(gates_dir)/bist_rtl.log
 	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(gates_dir)/bist_rtl_fault.log
 	tclsh tests/cases/gate_mutants.tcl open mbist.sv $(gate_rtl_dir) $(gates_dir)/bist_open
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(gates_dir)/bist_open/*.sv tests/netlist/mbist_tb.sv \
 	  > $(gates_dir)/bist_rtl_open.f
-	! $(call check_simulate,$(gates_dir)/bist_rtl_open.f,mbist_tb,,$(gates_dir)/bist_rtl_open.log)
+	! $(call check_simulate,$(gates_dir)/bist_rtl_open.f,mbist_tb,+period_ns=$(core_period_ns),$(gates_dir)/bist_rtl_open.log)
 	grep -m 1 'mbist: fail bits' $(gates_dir)/bist_rtl_open.log
 
 # the same on the final netlist: check-bist's runs give the exact count, and
@@ -453,7 +472,7 @@ check-bist-gates: check-bist $(gates_dir)/final/gates.txt
 	grep 'MBIST PASS: .* in $(bist_cycles) core cycles' $(checks_dir)/bist_fault.log
 	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(check_flow)/final.v tests/netlist/mbist_tb.sv \
 	  $(gates_dir)/final/gate_bist_open.sv > $(gates_dir)/bist_open.f
-	! $(call check_simulate_netlist,$(gates_dir)/bist_open.f,mbist_tb,,$(gates_dir)/bist_open.log)
+	! $(call check_simulate_netlist,$(gates_dir)/bist_open.f,mbist_tb,+period_ns=$(core_period_ns),$(gates_dir)/bist_open.log)
 	grep -m 1 'gates: ENA forced high' $(gates_dir)/bist_open.log
 	grep -m 1 'mbist: fail bits' $(gates_dir)/bist_open.log
 
@@ -476,14 +495,14 @@ check-scan-gates: $(check_cells) $(scan_def) $(gates_dir)/final/gates.txt
 check-gate-idle: $(check_cells) $(check_flow)/final.v $(gates_dir)/final/gates.txt
 	mkdir -p $(gates_dir)/idle
 	printf '%s\n' +incdir+tests/netlist $(power_idle_files) $(gates_dir)/final/gate_idle_known.sv > $(gates_dir)/idle/known.f
-	$(call check_simulate_netlist,$(gates_dir)/idle/known.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	$(call check_simulate_netlist,$(gates_dir)/idle/known.f,idle_activity_tb,+period_ns=$(core_period_ns) +idle_cycles=$(idle_cycles) \
 	  +activity_file=$(abspath $(gates_dir))/idle/known.vcd,$(gates_dir)/idle/known.log)
 	rm -f $(gates_dir)/idle/known.vcd
 	grep -h '^IDLE PASS' $(gates_dir)/idle/known.log
 	grep -h '^GATES IDLE PASS' $(gates_dir)/idle/known.log
 	printf '%s\n' +incdir+tests/netlist $(power_idle_files) $(gates_dir)/final/gate_idle_known.sv \
 	  $(gates_dir)/final/gate_idle_unknown.sv > $(gates_dir)/idle/unknown.f
-	! $(call check_simulate_netlist,$(gates_dir)/idle/unknown.f,idle_activity_tb,+idle_cycles=$(idle_cycles) \
+	! $(call check_simulate_netlist,$(gates_dir)/idle/unknown.f,idle_activity_tb,+period_ns=$(core_period_ns) +idle_cycles=$(idle_cycles) \
 	  +activity_file=$(abspath $(gates_dir))/idle/unknown.vcd,$(gates_dir)/idle/unknown.log)
 	rm -f $(gates_dir)/idle/unknown.vcd
 	grep -h '^GATES IDLE FAIL' $(gates_dir)/idle/unknown.log
@@ -583,7 +602,71 @@ eco-lef: $(views_lef)
 	grep -v '^#\\|^ *DATE' $(eco_dir)/views/invermere_me.lef > $(eco_dir)/release_1_2.lef
 	cmp $(eco_dir)/release_1_1.lef $(eco_dir)/release_1_2.lef && echo "eco-lef: the ECO's abstract equals release 1.1's"
 
+# release 1.3: the 1.2 GHz grade
+# The grade is release 1.2's function laid out anew at 833 ps: rtl/ with the
+# ECO's patch and then the grade's own patch where there is one, its own
+# constraint set and layout settings, and every build and check in
+# build/grade_1200. The netlist benches and the power run take its period.
+grade_dir := $(build)/grade_1200
+grade_rtl_dir := $(grade_dir)/rtl
+grade_tb_dir := $(grade_dir)/tb
+grade_patches := eco/rtl.patch $(wildcard grade_1200/rtl.patch) $(wildcard eco/tb.patch)
+grade_rtl = $(addprefix $(grade_rtl_dir)/,$(notdir $(rtl)))
+grade_netlist := $(grade_dir)/synth/invermere_me.v
+grade_flow_dir := $(grade_dir)/flow
+grade_vars = synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
+  grade_settings=flow/grade_1200.tcl rtl="$(grade_rtl)" synth_rtl_dir=$(grade_rtl_dir) \
+  views_dir=$(grade_dir)/views checks_dir=$(grade_dir)/checks power_dir=$(grade_dir)/power \
+  check_rtl="$(grade_rtl)" gate_hold_netlist=$(grade_netlist) idcode=$(eco_idcode) core_period_ns=0.833 \
+  power_busy_files="$(check_cells) $(check_macros) $(grade_flow_dir)/final.v $(grade_tb_dir)/me_job.sv \
+    $(grade_tb_dir)/me_ref_model.sv $(grade_tb_dir)/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
+
+$(grade_dir)/sources.sha: FORCE
+	$(call stamp,$(rtl) $(tb_sources) $(grade_patches))
+
+$(grade_dir)/sources: $(grade_dir)/sources.sha
+	rm -rf $(grade_rtl_dir) $(grade_tb_dir)
+	cp -r rtl $(grade_rtl_dir)
+	cp -r tb $(grade_tb_dir)
+	patch -p1 -F0 --no-backup-if-mismatch -d $(grade_rtl_dir) < eco/rtl.patch
+	if [ -f grade_1200/rtl.patch ]; then patch -p1 -F0 --no-backup-if-mismatch -d $(grade_rtl_dir) < grade_1200/rtl.patch; fi
+	if [ -f eco/tb.patch ]; then patch -p1 -F0 --no-backup-if-mismatch -d $(grade_tb_dir) < eco/tb.patch; fi
+	touch $@
+
+# one saved stage of the grade, such as grade-stage-route_global
+grade-stage-%: $(grade_dir)/sources
+	$(MAKE) $(grade_vars) $(grade_flow_dir)/$*.odb
+
+grade-unit-paths: $(grade_dir)/sources
+	$(MAKE) $(grade_vars) unit-paths
+
+.PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-final grade-unit-paths grade-checks grade-equiv grade-lef
+grade-sources: $(grade_dir)/sources
+
+grade-synth grade-place grade-cts grade-route: grade-%: $(grade_dir)/sources
+	$(MAKE) $(grade_vars) $*
+
+grade-final: $(grade_dir)/sources
+	$(MAKE) $(grade_vars) final $(grade_flow_dir)/scan_chains.txt
+
+# the grade's own checks, on its final database at its own clock
+grade-checks: $(flow_dir)/power_sources.toml grade-final grade-equiv grade-lef
+	$(MAKE) $(grade_vars) $(project_checks)
+	CHECK_STAGE=final FLOW_OUT=$(abspath $(grade_flow_dir)) FLOW_GRADE_SETTINGS=$(abspath flow/grade_1200.tcl) \
+	  FLOW_SDC=$(abspath constraints/grade_1200/func.sdc) \
+	  $(call route_stage,flow/check_floorplan.tcl,$(grade_flow_dir)/check_final.log)
+
+# the grade's final netlist is proved against its own RTL
+grade-equiv: grade-final
+	$(call prove_equal,$(grade_flow_dir)/final.v,$(grade_dir)/equivalence,$(LANES),$(grade_rtl_dir),$(grade_dir)/synth)
+
+# the grade is a drop-in: its abstract equals release 1.2's byte for byte
+grade-lef: eco-lef
+	$(MAKE) $(grade_vars) $(grade_dir)/views/invermere_me.lef
+	cmp $(eco_dir)/views/invermere_me.lef $(grade_dir)/views/invermere_me.lef \
+	  && echo "grade-lef: the grade's abstract equals release 1.2's byte for byte"
+
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir) $(grade_dir)
 
 FORCE:
