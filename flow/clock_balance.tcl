@@ -16,7 +16,8 @@ global_route -start_incremental
 read_spef $out_dir/route_detail.spef
 
 set root [lindex $scan_clocks 0]
-lassign [balance_registers $root] before after changed
+set masters [placed_masters]
+lassign [balance_registers $root {} $clock_balance_skips_ndr] before after changed
 puts [format "clock_balance: %s register spread %.1f ps, %.1f ps after resizing %d tree cells" \
   $root $before $after [dict size $changed]]
 dict for {name master} $changed {
@@ -24,7 +25,7 @@ dict for {name master} $changed {
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
+legalize_changed $masters
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_balance.rpt
 report_overflow clock_balance $out_dir/congestion_balance.rpt 1

@@ -16,11 +16,12 @@ read_spef $out_dir/clock_balance.spef
 report_worst_slack -min
 report_tns -min
 unset_dont_use $hold_cells
+set masters [placed_masters]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 5
 set_dont_use $hold_cells
 check_slvt_share eco
 set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
+legalize_changed $masters
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
 report_overflow eco $out_dir/congestion_eco.rpt 1

@@ -146,6 +146,9 @@ set clock_balance_gain 0.05
 set clock_balance_extremes 4
 set clock_balance_margin 2.0
 set clock_balance_reach 2
+# The balance on the routed block may leave alone the cells on a net with
+# the tree's non-default rule, whose wider routes may not fit again.
+set clock_balance_skips_ndr 0
 
 # timing repair
 set setup_margin 0.0
@@ -164,6 +167,13 @@ set setup_moves {}
 # enable is held at 1, while sign-off's shift reports time through the gates.
 set shift_scan_enable free
 
+# legalization on a routed block
+# Legalizing the cells that a repair on the routed block added or resized
+# may push their neighbours aside, about 3,000 cells in release 1.1's clock
+# balance, whose nets are then all routed again. The unchanged cells may
+# instead be held in place, so that only the changed ones move.
+set legalize_changed_only 0
+
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -181,6 +191,8 @@ set route_overflow_listed 0
 # as released and report their overflow without stopping. Later layouts stop
 # on any overflowed edge of an incremental route.
 set incremental_overflow_stops 0
+# incremental routes on the routed block with the global route's adjustments
+set incremental_route_adjusted 0
 
 proc read_libraries {} {
   global corners vt_flavors lib_dir macro_masters tech_lef cell_lefs platform corner_files
@@ -311,14 +323,55 @@ proc report_overflow {stage report incremental} {
 # The database keeps the markers of the last global route, and an
 # incremental route that stores none of its own writes those into its
 # report, so they are cleared before a route whose overflow stops the flow.
+# Without the global route's layer adjustments, an incremental route on the
+# routed block reported a tree trunk of the non-default rule over at eight
+# edges although no cell on it had changed, so they may be set again.
 proc prepare_incremental_route {} {
-  global incremental_overflow_stops
+  global incremental_overflow_stops incremental_route_adjusted
+  global signal_layers route_adjustment upper_layers upper_adjustment
+  if {$incremental_route_adjusted} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    set_global_routing_layer_adjustment $upper_layers $upper_adjustment
+  }
   if {!$incremental_overflow_stops} {
     return
   }
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$category ne "NULL"} {
     odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc placed_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {before} {
+  global legalize_changed_only
+  if {!$legalize_changed_only} {
+    detailed_placement
+    return
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "legalize: [llength $held] unchanged cells held"
+  # The repair on global routes legalized without padding, so the held
+  # cells do not all keep it, and the changed cells go without it too.
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
 
