@@ -237,10 +237,27 @@ check-lef: $(views_lef)
 # its database. signoff_flags=--release runs them with the release bars.
 signoff_flags ?=
 project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
-signoff: $(project_checks) eco-checks grade-checks
+# Release 1.1 and its ECO are built, checked and signed off in one stream,
+# and the grade in another beside it, each stream logging to its own file.
+# The grade's abstract is compared with release 1.2's once both exist.
+signoff_log := $(build)/signoff_streams
+signoff: $(check_cells) $(flow_dir)/power_sources.toml
+	mkdir -p $(signoff_log)
+	$(MAKE) signoff-releases > $(signoff_log)/releases.log 2>&1 & releases=$$!; \
+	$(MAKE) signoff-grade > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
+	status=0; wait $$releases || status=1; wait $$grade || status=1; \
+	grep -h '^SIGNOFF\|^grade-\|^eco-' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(signoff_log)/releases.log $(signoff_log)/grade.log; fi; exit $$status
+	$(MAKE) grade-lef
+
+.PHONY: signoff-releases signoff-grade
+signoff-releases: $(project_checks)
 	signoff run signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
+	$(MAKE) eco-checks
 	signoff run signoff/invermere_me_eco.toml $(signoff_flags)
+
+signoff-grade: grade-checks
 	signoff run signoff/invermere_me_1200.toml $(signoff_flags)
 
 # project checks on the final database
@@ -544,8 +561,14 @@ $(flow_dir)/%.v: $(flow_dir)/%.odb
 ci:
 	mkdir -p $(ci_dir)
 	signoff run signoff/invermere_me.toml --only lock,design,bench,coverage,mutants --out $(ci_dir)/bench
-	$(MAKE) eco-sources
-	signoff run signoff/invermere_me_eco.toml --only lock,design,bench,coverage --out $(ci_dir)/eco_bench
+	$(MAKE) eco-sources grade-sources
+	# the grade's RTL carries its own patch, so its bench runs beside the ECO's
+	signoff run signoff/invermere_me_eco.toml --only lock,design,bench,coverage --out $(ci_dir)/eco_bench \
+	  > $(ci_dir)/eco_bench.log 2>&1 & eco=$$!; \
+	signoff run signoff/invermere_me_1200.toml --only lock,design,bench --out $(ci_dir)/grade_bench \
+	  > $(ci_dir)/grade_bench.log 2>&1 & grade=$$!; \
+	status=0; wait $$eco || status=1; wait $$grade || status=1; \
+	tail -n 3 $(ci_dir)/eco_bench.log $(ci_dir)/grade_bench.log; exit $$status
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))
@@ -614,7 +637,8 @@ grade_patches := eco/rtl.patch $(wildcard grade_1200/rtl.patch) $(wildcard eco/t
 grade_rtl = $(addprefix $(grade_rtl_dir)/,$(notdir $(rtl)))
 grade_netlist := $(grade_dir)/synth/invermere_me.v
 grade_flow_dir := $(grade_dir)/flow
-grade_vars = synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
+# The grade's layout runs on six threads, pinned so that it repeats.
+grade_vars = FLOW_THREADS=6 synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
   grade_settings=flow/grade_1200.tcl rtl="$(grade_rtl)" synth_rtl_dir=$(grade_rtl_dir) \
   views_dir=$(grade_dir)/views checks_dir=$(grade_dir)/checks power_dir=$(grade_dir)/power \
   check_rtl="$(grade_rtl)" gate_hold_netlist=$(grade_netlist) idcode=$(eco_idcode) core_period_ns=0.833 \
@@ -640,7 +664,10 @@ grade-stage-%: $(grade_dir)/sources
 grade-unit-paths: $(grade_dir)/sources
 	$(MAKE) $(grade_vars) unit-paths
 
-.PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-final grade-unit-paths grade-checks grade-equiv grade-lef
+grade-clock-report: $(grade_dir)/sources
+	$(MAKE) $(grade_vars) clock-report
+
+.PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-final grade-unit-paths grade-clock-report grade-checks grade-equiv grade-lef
 grade-sources: $(grade_dir)/sources
 
 grade-synth grade-place grade-cts grade-route: grade-%: $(grade_dir)/sources
@@ -650,7 +677,7 @@ grade-final: $(grade_dir)/sources
 	$(MAKE) $(grade_vars) final $(grade_flow_dir)/scan_chains.txt
 
 # the grade's own checks, on its final database at its own clock
-grade-checks: $(flow_dir)/power_sources.toml grade-final grade-equiv grade-lef
+grade-checks: grade-final grade-equiv
 	$(MAKE) $(grade_vars) $(project_checks)
 	CHECK_STAGE=final FLOW_OUT=$(abspath $(grade_flow_dir)) FLOW_GRADE_SETTINGS=$(abspath flow/grade_1200.tcl) \
 	  FLOW_SDC=$(abspath constraints/grade_1200/func.sdc) \
