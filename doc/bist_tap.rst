@@ -32,6 +32,11 @@ release 1.1, and tells the two apart. The other bits are the same in both
 releases: the part number 0x4D45 in bits 27:12, as in the ring's ID
 register, zero in bits 11:1 and the 1 in bit 0 that IEEE 1149.1 requires.
 
+Both grades of release 1.2's function, the 1.06 GHz block and the 1.2 GHz
+grade, report IDCODE 0x24D45001. The block's IDCODE names its function and
+registers, which the grade keeps. The grade of the part is named by the
+SoC's own IDCODE.
+
 MBIST_STATUS
 ------------
 

@@ -269,9 +269,9 @@ run.
 Figures
 -------
 
-See the README's table of release 1.0 against release 1.1, which names
-this run and ``release_1_0`` for each figure, and
-``power_release_1_1.rst`` for the logic power.
+See the table of release 1.0 against release 1.1 in the Release notes,
+section Release 1.1, which names this run and ``release_1_0`` for each
+figure, and ``power_release_1_1.rst`` for the logic power.
 
 Not covered by this run: the fakeram macros have typical-only timing views
 and no layout, so every path through them, the power and the IR drop are

@@ -42,7 +42,8 @@ crossings      ``in mode mbist, rst_n to u_fill.port_taken:    Synthesis merged 
                                                                now a library gate kept whole.
 electrical     ``5 ports meet logic with no buffer``           Ports are buffered at placement.
 goals          ``bench_step_cycles: 192 (at most 128)``        Three lanes take three passes.
-                                                               Open (see the README).
+                                                               Open (Release notes, section
+                                                               Release 1.1).
 record         no row in ``runs/signoff.csv``                  The next run records.
 =============  ==============================================  ===============================
 

@@ -1,0 +1,427 @@
+Release notes
+=============
+
+Invermere-ME is released as the flat hard block ``invermere_me``. Each
+release is one commit, from which ``make`` rebuilds the signed-off
+database, the GDS and the hand-off views.
+
+=======  =======  ==================================  ==========================
+release  commit   change                              sign-off
+=======  =======  ==================================  ==========================
+1.2      d4e5312  per-job iteration limit and IDCODE  ``SIGNOFF PASS``, run
+                  version 2, as an ECO on release     ``release_1_2``
+                  1.1's routed database
+1.1      77a72b3  clock gates on the register banks   ``SIGNOFF PASS``, run
+                                                      ``release_1_1``
+1.0      f47858a  first release                       ``SIGNOFF PASS``, run
+                                                      ``release_1_0``
+=======  =======  ==================================  ==========================
+
+A release is rebuilt by checking out its commit in a fresh clone with an
+empty build folder and running ``make signoff signoff_flags="--release -j
+8"``. For release 1.0 this runs synthesis, the whole layout to GDS with the
+hold ECO, the hand-off views and their check, the project's own checks, and
+``signoff run signoff/invermere_me.toml --release -j 8``. Releases 1.1 and
+1.2 are rebuilt in the same way, and their release runs also had an empty
+``HOME``. Only the ``SIGNOFF PASS`` of the ``signoff`` command counts as
+signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the per-job iteration limit in job header bits 42:40 and
+raises the IDCODE to 0x24D45001 (version 2), as a functional ECO on the
+routed release 1.1 database (Invermere-ME specification, section Release
+1.2). A job with zero in bits 42:40 runs exactly as in release 1.1.
+Release 1.1's RTL, testbench, constraints and layout scripts are
+unchanged. The ECO's RTL and testbench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, its design description is
+``eco/design.json``, and its test inputs are in ``tests/eco``. Its four
+layout stages (``flow/functional_eco.tcl``, ``eco_route.tcl``,
+``eco_repair.tcl``, ``eco_final.tcl``) start from release 1.1's final
+database. The ECO's views are written to ``build/eco/views`` and checked
+against its database, and make compares its abstract with release 1.1's.
+
+Sign-off
+~~~~~~~~
+
+The release run at commit d4e5312 (run ``release_1_2``) rebuilt release
+1.1, applied the ECO, ran both configurations' own checks and signed off
+both:
+
+.. code-block:: text
+
+   SIGNOFF PASS invermere_me: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS invermere_me_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every line of both summaries is in ``runs/signoff_release_1_2.txt``. The
+ECO configuration's record check compared its figures with the rows that
+a run of its own with ``--record`` had written to ``runs/signoff.csv``
+from the same design (run ``release_1_2_record``).
+
+Figures
+~~~~~~~
+
+Every figure below is from run ``release_1_2``. Release 1.2's come from
+configuration ``invermere_me_eco`` and the ECO's own checks, and release
+1.1's from configuration ``invermere_me`` in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit or goal
+     - release 1.1
+     - release 1.2
+   * - cells added, other than fill (sign-off frozen)
+     - at most 200
+     - none
+     - 23 (9 flops, 14 gates)
+   * - cells moved, removed (sign-off frozen)
+     - 0, 0
+     - none
+     - 0, 0 (0 resized, 58 nets rerouted)
+   * - ports, pins, pin order, outline
+     - unchanged
+     - 280.32 x 198.18 um
+     - unchanged (frozen), LEF equal byte for byte
+   * - setup at SS with 5% OCV
+     - 943 ps
+     - +86.7 ps (func, capture, mbist), +221.6 ps (shift)
+     - +86.7 ps (func, capture, mbist), +221.5 ps (shift)
+   * - hold at SS and FF, every mode
+     - 0 ps
+     - +22.7 ps (SS), +8.1 ps (FF)
+     - +22.7 ps (SS), +8.1 ps (FF)
+   * - worst slack of the new paths
+     - 0 ps
+     - none
+     - setup +153.5 ps (SS), hold +10.0 ps (FF)
+   * - ``clk`` register spread, SS
+     - 25 ps
+     - 18.4 ps
+     - 18.8 ps
+   * - macro clock lead, SS
+     - 30 to 70 ps
+     - 33.9 to 61.7 ps
+     - 33.9 to 61.7 ps
+   * - scan chains, lockup latches
+     - 16, equal within 2 flops
+     - 864 to 865, 463
+     - 865 to 867, 463 (0 added)
+   * - global route overflow of the ECO's routes, DRC
+     - 0, 0
+     - none
+     - 0 and 0 edges, 0 violations
+   * - static IR drop per rail at the busy power
+     - 2.4%
+     - VDD 2.22%, VSS 1.88%
+     - VDD 2.22%, VSS 1.88%
+   * - logic power without the macros, busy and idle (make power)
+     - none
+     - 37.14 mW, 10.67 mW
+     - 37.15 mW, 10.67 mW
+   * - memory BIST through the TAP
+     - 4,000 core cycles
+     - 2,564
+     - 2,564
+   * - equivalence of the final netlist
+     - proved
+     - release 1.1 RTL
+     - patched RTL, exit 0; release 1.1 RTL found unequal, exit 1
+   * - coverage, mutants (patched RTL)
+     - 90% lines and branches; 85% of all mutants, 70% of control
+     - 99.4%, 98.1%; 93.3%, 100%
+     - 99.4%, 98.1%; 93.3%, 100%
+
+Open items
+~~~~~~~~~~
+
+* On the patched RTL the mutant bars pass at 93% of all and 100% of
+  control mutants, with 99.4% of lines and 98.1% of branches covered. The
+  draw is release 1.1's, moved only in line numbers, and none of it falls
+  on the iteration limit. The same two mutants survive, 10 and 25, for the
+  reasons given under release 1.1, since the ECO changes neither the chip
+  enables of the current-block macros nor the target builder.
+* The ECO's step that moves flops at chain ends onto the short chains,
+  with a lockup latch where a moved flop meets another branch, did not run
+  in the release 1.2 build, because the short chains took the new flops.
+  It ran once on a scratch copy with a tighter bound, outside the flow's
+  checks.
+* One fault of the iteration limit is not visible at the ports, so the
+  bench cannot catch it. A controller that reads the pending header's
+  limit directly, without the descriptor bank, runs every job right. The
+  next header can be written into the pending bank no earlier than the
+  clock edge on which the controller loads the job before it. The header
+  needs the job slot that the controller frees in the cycle before it goes
+  idle, and the pending bank that empties in the cycle before that job is
+  offered, while an idle controller loads an offered job at once. The
+  pending bank therefore still holds the taken job's limit when it is read
+  (argued from the RTL, not proved).
+* The ECO's own incremental global routes are checked for overflow. Those
+  of the release 1.1 stages (clock balance and hold ECO) are still not,
+  since those scripts stay as released.
+* Sign-off's DRC ran the deck on 116 of the die's 580 windows in both
+  configurations, as it samples, and found no violation there.
+
+Release 1.1
+-----------
+
+Release 1.1 clocks every register bank of 8 or more flops with an early
+enable through ``clock_gate`` (Invermere-ME specification, section Clock
+gating). Its RTL froze at commit 10a8100, with one later change at commit
+833c5f2 that sign-off's RTL check asked for (specification, section RTL
+freeze).
+
+Sign-off
+~~~~~~~~
+
+The release run at commit 77a72b3 (run ``release_1_1``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS invermere_me: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check compared the run's figures with ``runs/signoff.csv``,
+which a run of its own with ``--record`` had renewed from the same design
+(commit a749cc5).
+
+The project's own checks, which ``make signoff`` runs first, passed on the
+same database: a scan shift through all 16 chains of the final netlist,
+also with every clock gate's enable forced low (``check-scan-gates``),
+BIST through the TAP on the RTL and the final netlist with and without a
+faulty macro (exact fail bits in 2,564 cycles), a four-state reset run of
+the RTL and the netlist, gate hold under traffic on the RTL and the
+synthesized netlist, each domain's reset alone reaching the gated banks,
+every gate's enable known through the idle window, the figures
+(utilization, SLVT share, chain lengths, lockups, register spread, macro
+clock leads, bump sources), the abstract's M7 bands, a comparison of every
+hand-off view with the database, and the logic power busy and idle. Each
+of these is seen to fail on a bad input in the same run.
+
+Targets
+~~~~~~~
+
+Every figure comes from run ``release_1_1`` (commit 77a72b3) unless
+another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - target
+     - limit
+     - measured
+     - status
+   * - clock, setup at SS with 5% OCV, every mode
+     - 943 ps
+     - +86.7 ps (func, capture, mbist), +221.6 ps (shift)
+     - met
+   * - hold at SS and FF, every mode
+     - 0 ps
+     - +22.7 ps (every mode, SS), +8.1 ps (every mode, FF)
+     - met
+   * - setup and hold uncertainty
+     - 28 ps, 8 ps
+     - in every mode's constraints (sign-off sdc)
+     - met
+   * - port budgets (fill 425, jobs 380, results 470 ps, ring 2.0 ns,
+       TAP and scan 40%)
+     - as locked
+     - sign-off sdc 44 of 44
+     - met
+   * - SLVT share
+     - at most 32% of cells
+     - 11.91%
+     - met
+   * - utilization
+     - 53%
+     - 52.53%
+     - met
+   * - die area
+     - at most 57,275 um2
+     - 55,554 um2 (280.32 x 198.18 um)
+     - met
+   * - static IR drop per rail at the busy power
+     - 2.4%, the specification's 3% at 1.25 times the busy power, since
+       static drop is linear in current
+     - VDD 2.22%, VSS 1.88% at 103.4 mW
+     - met
+   * - scan chain lengths
+     - equal within 2 flops
+     - 16 chains of 864 to 865, 463 lockup latches
+     - met
+   * - memory BIST
+     - 4,000 core cycles
+     - 2,564
+     - met
+   * - step loop
+     - 16 cycles
+     - 14
+     - met
+   * - 32x32 step with three lanes
+     - 192 lane cycles
+     - 192
+     - met
+   * - ``clk`` register spread over every register, gated or not, SS
+     - 25 ps
+     - 18.4 ps
+     - met
+   * - macro clock lead, routed, SS
+     - 30 to 70 ps
+     - 33.9 to 61.7 ps
+     - met
+   * - global route before detailed routing
+     - no overflow
+     - 0 in both passes
+     - met
+   * - DRC, LVS, routing, antennas
+     - clean
+     - 0 violations, LVS 7 of 7
+     - met
+   * - size
+     - about 50,000 instances (estimate)
+     - 68,530 cells synthesized, 80,741 placed
+     - over the estimate
+
+Lane count and size
+~~~~~~~~~~~~~~~~~~~
+
+The requirements allow three or four lanes and ask for the count nearest
+the planned size. Trial synthesis gave 93,614 cells at four lanes and
+86,018 at three (run record Trial synthesis and the lane count), so
+``LANES`` is 3, and a 32x32 step takes three passes of 64 lane cycles.
+Throughput in the testbench's sustained workload is 0.769 jobs a
+microsecond (0.937 with four lanes). With the gates the design is still
+over the planned 50,000 instances.
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (run ``release_1_0``)
+     - release 1.1 (run ``release_1_1``)
+   * - clock gates in the netlist
+     - 0
+     - 464
+   * - flops behind a gate
+     - 0
+     - 9,736 of 13,904
+   * - enable flops (multiplexers)
+     - 11,546
+     - 2,101 (9,445 removed)
+   * - cells synthesized (sign-off)
+     - 83,193
+     - 68,530
+   * - cells placed (sign-off)
+     - 93,788
+     - 80,741
+   * - logic power without the macros, busy (make power)
+     - 48.97 mW
+     - 37.14 mW
+   * - logic power without the macros, idle (make power)
+     - 24.38 mW
+     - 10.67 mW
+   * - power over the busy window at TT (sign-off, macros with their IR allowance)
+     - 115.1 mW (macros 67.6)
+     - 103.4 mW (macros 67.7)
+   * - static IR drop at the busy power
+     - VDD 2.30%, VSS 2.00%
+     - VDD 2.22%, VSS 1.88%
+   * - hold buffers and delay cells
+     - 2,579
+     - 2,761
+   * - register spread at SS (clk, clk_ring, tck)
+     - 17.1, 4.3, 0.7 ps
+     - 18.4, 4.3, 1.0 ps
+   * - worst setup at SS
+     - +41.7 ps (func, capture, mbist), +232.3 ps (shift)
+     - +86.7 ps (func, capture, mbist), +221.6 ps (shift)
+   * - worst hold at FF
+     - +8.5 ps (func, capture, mbist), +6.6 ps (shift)
+     - +8.1 ps (every mode)
+   * - worst gate-enable setup path at SS
+     - none (no gates)
+     - +157.7 ps (func, capture, mbist; u_build.u_gate_timer, gate clock 244.8 ps, flops 313.5 ps), +549.6 ps (shift; u_mbist.u_gate_address)
+   * - lockup latches
+     - 1
+     - 463
+   * - die area
+     - 57,275 um2 (280.32 x 204.32 um)
+     - 55,554 um2 (280.32 x 198.18 um)
+   * - utilization
+     - 52.63%
+     - 52.53%
+   * - SLVT share
+     - 6.58%
+     - 11.91%
+
+Power figures marked "make power" are the logic without the macros, from
+the project's own script on each run's final netlist and its own activity
+(run records ``power_release_1_0`` and ``power_release_1_1``). The busy
+figure is taken over the bench's window, and the idle figure over 4,242
+core cycles after reset with every clock running and no job. Both aims
+are met, since idle logic power is 43.8% of release 1.0's and busy logic
+power is 24.2% below it. Cell counts are sign-off's figures. The gate-enable
+path is the worst setup path into a gate's enable at SS, with the gate's
+clock arrival against its flops' (``make clock-report``).
+
+Open items
+~~~~~~~~~~
+
+* In the release run the mutant bars pass at 93% of all and 100% of
+  control mutants. Two survive, each argued equivalent at the ports, not
+  proved (the bars allow them, and the design was not changed for them).
+  Mutant 10 holds ``u_intake.cur_we[1]`` at 1 in the chip enable of
+  ``u_cur_1``, which adds a read of a word that the builder never takes.
+  Mutant 25 changes a copied sign bit of a target sample
+  (``u_build.tgt_wd[142]``) that the aligner never reads. Two more, 21 (a
+  masked byte lane of a ``u_build.prediction`` write) and 90 (the
+  controller's grant, always 1 where the mutant forces it), survived the
+  draw of the RTL freeze commit and are argued in the same way. The
+  reasons come from reading the RTL, backed by port traces.
+* Global route at the 193.86 um core is close to its limit. The release
+  run ended without overflow, but the same flow on the same design before
+  the target builder's register change (commit cc0390a) ended with two
+  edges one track over, and nine attempts on that placement did not clear
+  it (run record ``release_1_1_first_pass``). Detailed routing starts only
+  from a global route without overflow, so a change that brings an edge
+  back stops the flow. The incremental global routes of the clock balance
+  and hold ECO stages on the routed database reported 3 edges one track
+  over at a window bank's pin edge, which the flow does not check. Their
+  detailed routing ended with 0 violations (run ``release_1_1``).
+* The gated netlist is not proved equal to the release 1.0 RTL as a whole,
+  because every proof of the whole block ended undecided. Each unit that
+  gating changed is proved against its release 1.0 text, and a copy of
+  ``mbist`` with its address gate held open is found unequal (``make
+  equiv-release``, Tools, section Release 1.0 equivalence). The row
+  ``release_1_1_equivalence`` of ``signoff/pending``, which sign-off does
+  not read, records it.
+* The line buffer's byte gates make one clock branch per 8 flops, so the
+  chains need 463 lockup latches.
+* The tree builder's estimates of routed clock arrivals are poor, so the
+  ``clk`` spread is brought back under 25 ps by a clock balance stage on
+  the routed database (run record ``release_1_1_first_pass``).
+* Job intake's and result output's largest banks stay ungated, since
+  their enables are late (specification, section Clock gating).
+* The bench takes about four times the CPU time with the gates.
+* Timing and power through the fakeram macros rest on their typical-only
+  views, derated 10%, and are estimates. The fakeram cells in the GDS are
+  empty, as the kit ships them.
+* Sign-off's DRC ran the deck on 116 of the die's 580 windows, as it
+  samples, and found no violation there.
+* No ATPG was run, so the stuck-at coverage of the scan chains is not
+  measured.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit f47858a, rebuilt as described at the top of these
+notes. Its release run gave ``SIGNOFF PASS invermere_me`` (run
+``release_1_0``). Its figures stand in the release 1.0 column of the
+comparison under release 1.1.
