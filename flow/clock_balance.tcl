@@ -11,6 +11,8 @@ source $flow_dir/clock_sizing.tcl
 set corners ss
 open_stage route_detail 1 func
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# a report of an earlier run would read as overflow of this one
+file delete $out_dir/congestion_balance.rpt
 prepare_incremental_route
 global_route -start_incremental
 read_spef $out_dir/route_detail.spef

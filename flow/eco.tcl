@@ -10,6 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the extraction is read after the incremental route begins, which would
 # otherwise time the block on its global routes
+# a report of an earlier run would read as overflow of this one
+file delete $out_dir/congestion_eco.rpt
 prepare_incremental_route
 global_route -start_incremental
 read_spef $out_dir/clock_balance.spef
