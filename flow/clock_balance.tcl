@@ -19,11 +19,29 @@ read_spef $out_dir/route_detail.spef
 
 set root [lindex $scan_clocks 0]
 set masters [placed_masters]
-lassign [balance_registers $root {} $clock_balance_skips_ndr] before after changed
+lassign [balance_registers $root] before after changed
 puts [format "clock_balance: %s register spread %.1f ps, %.1f ps after resizing %d tree cells" \
   $root $before $after [dict size $changed]]
 dict for {name master} $changed {
   puts "clock_balance: $name to $master"
+}
+
+# The nets of resized cells are routed again. Those of the tree's
+# non-default rule may take the default rule instead, because among the
+# routed wires the wider rule may not fit.
+if {$clock_balance_default_rule} {
+  set block [ord::get_db_block]
+  set ruled 0
+  dict for {name master} $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+      }
+    }
+  }
+  puts "clock_balance: $ruled nets of resized cells take the default rule"
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -93,17 +93,7 @@ proc register_extremes {pins {bounds {}}} {
 # branches share an end. Estimated parasitics are refreshed after each step
 # (refresh), because a resized cell moves its pins. Returns the spread before
 # and after and the cells resized.
-proc on_ndr_net {cell} {
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc balance_registers {root {refresh {}} {skip_ndr 0}} {
+proc balance_registers {root {refresh {}}} {
   global clock_balance_rounds clock_balance_gain clock_balance_margin clock_balance_reach
   set db [ord::get_db]
   set ancestors [register_ancestors $root]
@@ -127,9 +117,6 @@ proc balance_registers {root {refresh {}} {skip_ndr 0}} {
     set closer {}
     set least_excess [expr {$excess - $clock_balance_gain}]
     dict for {cell direction} $candidates {
-      if {$skip_ndr && [on_ndr_net $cell]} {
-        continue
-      }
       set old [[$cell getMaster] getName]
       for {set size 1} {$size <= $clock_balance_reach} {incr size} {
         set new [resized $old [expr {$direction * $size}]]

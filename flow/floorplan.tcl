@@ -125,7 +125,7 @@ place_on_track $parameter $parameter_x [expr {$core_top - $parameter_height}] R0
 
 # rows and taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $row_halo_x -halo_width_y $macro_halo
 
 # M7 bands for the buses of the top
 set band_width [expr {$band_period * $band_share}]

@@ -61,6 +61,8 @@ if {$core_height eq "auto"} {
 # floorplan sizes
 set core_margin 2.16
 set macro_halo 2.0
+# rows stop this far from a macro's west and east edges, where its pins are
+set row_halo_x $macro_halo
 set macro_gap 1.5
 set band_count 6
 set band_share [expr {1.0 / 3}]
@@ -146,9 +148,8 @@ set clock_balance_gain 0.05
 set clock_balance_extremes 4
 set clock_balance_margin 2.0
 set clock_balance_reach 2
-# The balance on the routed block may leave alone the cells on a net with
-# the tree's non-default rule, whose wider routes may not fit again.
-set clock_balance_skips_ndr 0
+# the routed balance may route the resized cells' nets with the default rule
+set clock_balance_default_rule 0
 
 # timing repair
 set setup_margin 0.0
