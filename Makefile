@@ -637,8 +637,9 @@ grade_patches := eco/rtl.patch $(wildcard grade_1200/rtl.patch) $(wildcard eco/t
 grade_rtl = $(addprefix $(grade_rtl_dir)/,$(notdir $(rtl)))
 grade_netlist := $(grade_dir)/synth/invermere_me.v
 grade_flow_dir := $(grade_dir)/flow
-# The grade's layout runs on six threads, pinned so that it repeats.
-grade_vars = FLOW_THREADS=6 synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
+# The grade's layout runs on a pinned number of threads, so that it repeats.
+grade_threads ?= 6
+grade_vars = FLOW_THREADS=$(grade_threads) synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
   grade_settings=flow/grade_1200.tcl rtl="$(grade_rtl)" synth_rtl_dir=$(grade_rtl_dir) \
   views_dir=$(grade_dir)/views checks_dir=$(grade_dir)/checks power_dir=$(grade_dir)/power \
   check_rtl="$(grade_rtl)" gate_hold_netlist=$(grade_netlist) idcode=$(eco_idcode) core_period_ns=0.833 \
