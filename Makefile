@@ -18,8 +18,10 @@ synth_rtl_dir ?=
 sdc_dir ?= constraints
 constraints := $(sort $(wildcard $(sdc_dir)/*.sdc))
 netlist := $(synth_dir)/invermere_me.v
-# a speed grade's own layout settings, read after the common ones
+# a speed grade's own layout settings, read after the common ones, and the
+# floorplan DEF whose pins it takes
 grade_settings ?=
+pin_source_def ?=
 # core clock period of the netlist benches and the power run
 core_period_ns ?= 0.943
 
@@ -27,6 +29,7 @@ export FLOW_NETLIST := $(abspath $(netlist))
 export FLOW_SDC := $(abspath $(sdc_dir)/func.sdc)
 export FLOW_OUT := $(abspath $(flow_dir))
 export FLOW_GRADE_SETTINGS := $(if $(grade_settings),$(abspath $(grade_settings)))
+export FLOW_PIN_SOURCE := $(if $(pin_source_def),$(abspath $(pin_source_def)))
 
 PYTHON_EXE ?= python3
 
@@ -38,10 +41,12 @@ all: final
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a newer date alone.
+# Two streams of make may rewrite one stamp at once, so each writes its own
+# temporary file and moves it in whole.
 define stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # synthesis
@@ -136,7 +141,7 @@ previous_route_detail := $(flow_dir)/route_global
 previous_clock_balance := $(flow_dir)/route_detail
 previous_eco := $(flow_dir)/clock_balance
 previous_final := $(flow_dir)/eco
-stage_includes := flow/settings.tcl flow/scan_trace.tcl flow/clock_sizing.tcl $(grade_settings)
+stage_includes := flow/settings.tcl flow/scan_trace.tcl flow/clock_sizing.tcl $(grade_settings) $(pin_source_def)
 
 $(foreach stage,$(stages),$(eval $(flow_dir)/$(stage).sha: $(previous_$(stage)).sha))
 $(foreach stage,$(filter-out floorplan,$(stages)),$(eval $(flow_dir)/$(stage).odb: | $(previous_$(stage)).odb))
@@ -639,7 +644,7 @@ grade_netlist := $(grade_dir)/synth/invermere_me.v
 grade_flow_dir := $(grade_dir)/flow
 # The grade's layout runs on a pinned number of threads, so that it repeats.
 grade_threads ?= 6
-grade_vars = FLOW_THREADS=$(grade_threads) synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
+grade_vars = FLOW_THREADS=$(grade_threads) pin_source_def=$(flow_dir)/floorplan.def synth_dir=$(grade_dir)/synth flow_dir=$(grade_flow_dir) sdc_dir=constraints/grade_1200 \
   grade_settings=flow/grade_1200.tcl rtl="$(grade_rtl)" synth_rtl_dir=$(grade_rtl_dir) \
   views_dir=$(grade_dir)/views checks_dir=$(grade_dir)/checks power_dir=$(grade_dir)/power \
   check_rtl="$(grade_rtl)" gate_hold_netlist=$(grade_netlist) idcode=$(eco_idcode) core_period_ns=0.833 \
@@ -659,7 +664,7 @@ $(grade_dir)/sources: $(grade_dir)/sources.sha
 	touch $@
 
 # one saved stage of the grade, such as grade-stage-route_global
-grade-stage-%: $(grade_dir)/sources
+grade-stage-%: $(grade_dir)/sources $(flow_dir)/floorplan.odb
 	$(MAKE) $(grade_vars) $(grade_flow_dir)/$*.odb
 
 grade-unit-paths: $(grade_dir)/sources
@@ -671,10 +676,10 @@ grade-clock-report: $(grade_dir)/sources
 .PHONY: grade-sources grade-synth grade-place grade-cts grade-route grade-final grade-unit-paths grade-clock-report grade-checks grade-equiv grade-lef
 grade-sources: $(grade_dir)/sources
 
-grade-synth grade-place grade-cts grade-route: grade-%: $(grade_dir)/sources
+grade-synth grade-place grade-cts grade-route: grade-%: $(grade_dir)/sources $(flow_dir)/floorplan.odb
 	$(MAKE) $(grade_vars) $*
 
-grade-final: $(grade_dir)/sources
+grade-final: $(grade_dir)/sources $(flow_dir)/floorplan.odb
 	$(MAKE) $(grade_vars) final $(grade_flow_dir)/scan_chains.txt
 
 # the grade's own checks, on its final database at its own clock

@@ -138,22 +138,57 @@ for {set band 0} {$band < $band_count} {incr band} {
 }
 
 # port pins
-set middle_bottom [expr {$south_y + $window_height + $macro_halo}]
-set middle_top [expr {$north_y - $macro_halo}]
-set east_start [expr {$row_end + $pin_edge_margin}]
-set east_end [expr {$die_right - $pin_edge_margin}]
-set_io_pin_constraint -pin_names [get_ports win_*] -region left:$middle_bottom-$middle_top
-set_io_pin_constraint -pin_names [get_ports job_*] -region top:$east_start-$east_end
-set_io_pin_constraint -pin_names [get_ports res_*] \
-  -region right:$pin_edge_margin-[expr {$die_top - $pin_edge_margin}]
+# A grade that drops in for another release takes that release's pins, as
+# shapes, layers and places, from its floorplan DEF.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins
+  set copied 0
+  foreach entry [split $pins ";"] {
+    if {![regexp {^\s*- (\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name layer x1 y1 x2 y2 status x y]} {
+      continue
+    }
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $def_file is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  set ports [llength [$block getBTerms]]
+  if {$copied != $ports} {
+    error "floorplan: $copied pins copied from $def_file for $ports ports"
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
 
-# clock pin at the west end of the south span
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $east_start 0] \
-  -force_to_die_boundary
-set south_ports [get_ports {ring_* tck tms tdi tdo trst_n scan_* rst_n clk_ring rst_ring_n}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$east_start + 2}]-$east_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_edge_margin
+if {$pin_source ne ""} {
+  copy_pins $pin_source
+} else {
+  set middle_bottom [expr {$south_y + $window_height + $macro_halo}]
+  set middle_top [expr {$north_y - $macro_halo}]
+  set east_start [expr {$row_end + $pin_edge_margin}]
+  set east_end [expr {$die_right - $pin_edge_margin}]
+  set_io_pin_constraint -pin_names [get_ports win_*] -region left:$middle_bottom-$middle_top
+  set_io_pin_constraint -pin_names [get_ports job_*] -region top:$east_start-$east_end
+  set_io_pin_constraint -pin_names [get_ports res_*] \
+    -region right:$pin_edge_margin-[expr {$die_top - $pin_edge_margin}]
+
+  # clock pin at the west end of the south span
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $east_start 0] \
+    -force_to_die_boundary
+  set south_ports [get_ports {ring_* tck tms tdi tdo trst_n scan_* rst_n clk_ring rst_ring_n}]
+  set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$east_start + 2}]-$east_end
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_edge_margin
+}
 
 save_stage floorplan 1
 puts "floorplan: core ${core_width} x ${core_height} um, channel [format %.2f $channel] um, band period [format %.2f $band_period] um"
