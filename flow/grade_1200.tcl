@@ -47,3 +47,10 @@ set current_block_halo {2.04 2.0 2.0 2.0}
 # the pins. Rows stop 3 um from a macro's west and east edges in place of
 # 2 um. At 4 um the overflow moved into the middle band (two edges).
 set row_halo_x 3.0
+
+# open item
+# With release 1.2's pins, the global route after repair ends with one edge
+# one track over beside u_win_l1_b2's pins (capacity 6, usage 7), after the
+# thinning and row changes above. It is listed in signoff/pending, and
+# detailed routing starts from it.
+set route_overflow_listed 1
