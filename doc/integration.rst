@@ -297,8 +297,39 @@ the two-flop bound, and the scan chain definition gives their lengths and
 lockups: 865 to 867 flops with 463 lockup latches, none added (run
 ``release_1_2``).
 
+The 1.2 GHz grade
+-----------------
+
+The grade, ``invermere_me_1200``, is release 1.2's function closed at
+833 ps, for the encoder's high-frame-rate part. Its LEF abstract equals
+release 1.2's byte for byte: the same outline, signal pins, pin order,
+M7 bands and M9 supply pins, so the chip's floorplan, its sample-bus
+routes through the bands and its bumps do not change when one grade
+replaces the other. ``make`` compares the two abstracts and stops on any
+difference, and sign-off holds the grade's ports, pins, pin order and
+outline against release 1.2's final layout. The placement, power grid
+below M9, clock tree and routing are the grade's own.
+
+Every other view is written from the grade's own database, in
+``build/grade_1200/views``: GDS, Liberty at SS, TT and FF (each corner in a
+session of its own, from the functional constraints without the port
+drivers), netlist, SPEF, the SDC of each mode and the scan chain
+definition. The chip must take the whole set of one grade and never mix
+views of the two. The timing models are those of an 833 ps block: the
+port budgets keep the absolute values of the specification (fill 425 ps,
+jobs 380 ps, results 470 ps), so the chip's paths to and from the block
+are timed as in release 1.2, and the clock latency and the arcs of each
+model are the grade's. The grade's constraints (``constraints/grade_1200``)
+bound every crossing and reset path by 833 ps.
+
+The grade draws more power at its clock. The IR allowances of the macros
+are 3.4 mW for each 64x256 macro and 1.7 mW for each other macro, and the
+static drop limit of 2.4% per rail holds at the grade's busy power. Both
+grades report IDCODE 0x24D45001 (Invermere-ME BIST and TAP usage note,
+section Instructions), so the chip's own IDCODE must tell the part's grade.
+
 Rebuilding a release
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Each release is rebuilt from a fresh clone at its commit, with an empty
 build folder, by ``make signoff signoff_flags="--release -j 8"``:

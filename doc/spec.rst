@@ -1267,3 +1267,110 @@ zero. ``make`` builds both configurations from one checkout: release 1.1 in
 ``invermere_me`` for release 1.1 and ``invermere_me_eco`` for release 1.2.
 The project's netlist benches that read the IDCODE take the expected value
 from make for each configuration.
+
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+The grade is a second implementation of release 1.2's function, closed at
+833 ps (1.2005 GHz) for the encoder's high-frame-rate part. It keeps
+release 1.2's outline, signal pins, pin order, M7 bands and M9 supply
+pins, so that it drops into the same place in the chip. Release 1.2 at
+943 ps stays as it is, and ``make`` builds the grade beside it as a third
+configuration, ``invermere_me_1200``, in ``build/grade_1200``. The level,
+clocks, modes and ports keep their names.
+
+Function
+~~~~~~~~
+
+The grade's RTL is ``rtl/`` with ``eco/rtl.patch`` applied and then the
+grade's own patch, ``grade_1200/rtl.patch``. That patch changes one
+register of the target builder and nothing that is seen at the ports or
+in the registers of the interface specification. The horizontal
+interpolation selects one of four 8-sample groups of a row by
+``row_group``, which equals cycle[1:0] ANDed with the group mask of the
+block width. In release 1.2 this is decoded from the build timer in the
+same cycle, and at 833 ps the select, which fans out to every sample of
+both paths, left the interpolation 17 ps short on global routes. The grade
+keeps ``row_group`` in a register clocked with the timer, loaded with the
+next cycle's value, so that it holds the same value in every cycle and the
+select starts from a flop. Two flops are added. The target builder is off
+the step loop, the step loop keeps its 14 stages, and no register stage is
+added anywhere.
+
+The IDCODE stays 0x24D45001, because the block's IDCODE names its function
+and registers, which the grade keeps. The chip's own IDCODE names the
+part's grade.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Setup uncertainty (28 ps), hold uncertainty (8 ps), 5% OCV and the corners
+stay. The port delays keep their absolute values, because the chip's paths
+to and from the block do not get faster with it, so the block keeps less
+of each port's period inside:
+
+=========================  ===========  =====================================
+ports                      outside      inside, after 28 ps of uncertainty
+=========================  ===========  =====================================
+window fill inputs         425 ps       380 ps to the port register
+job inputs                 380 ps       425 ps to the port register
+result and ready outputs   470 ps       335 ps from the output register
+``res_ready``              425 ps       380 ps to the hold enables
+ring                       2.0 ns       at 4 ns, as in release 1.2
+TAP, scan                  40%          of 20 ns and of 10 ns, as before
+=========================  ===========  =====================================
+
+Capture and BIST run at 833 ps and shift at 100 MHz. Every crossing and
+reset path is bound by 833 ps in every mode. The grade's constraint set
+(``constraints/grade_1200``) is release 1.1's with these values, and no
+figure of 943 ps remains in it. Its exceptions are those of release 1.1,
+and each holds at 833 ps for the reason it gives: the case analysis on
+``scan_en``, test mode and BIST running follows the mode, the false paths
+of the functional ports in shift and of ``scan_out`` outside shift follow
+the tester, and the hold false paths of the crossings follow their
+synchronizers and held data, none of which depends on the period.
+
+The utilization stays within 53% of the same core, so cells, taps and
+macros may take at most 28,358 um2 of the 53,504 um2 core. The SLVT share
+stays within 32% of the cells after every stage that can swap thresholds
+(repair, repair on global routes, the hold ECO and the final stage), and
+each of these stages stops if it is over. The throughput goal scales with
+the clock: 0.769 jobs a microsecond at 943 ps is 0.870 at 833 ps, and the
+goal is 0.86.
+
+The IR allowances of 3 mW for each 64x256 macro and 1.5 mW for each other
+macro are taken at the core clock, so the grade uses 3.4 and 1.7 mW
+(scaled by 943/833), and the limit stays 2.4% per rail at the busy power.
+
+Closure method
+~~~~~~~~~~~~~~
+
+Speed is gained in this order, each step judged at global route before
+detailed routing: threshold swap on the failing paths, placement of the
+critical units, restructuring in the grade's RTL patch, and upsizing last.
+The layout settings that differ from release 1.1's are in
+``flow/grade_1200.tcl``, which the layout scripts read after their own
+settings:
+
+* Setup repair swaps thresholds and sizes cells, and does not buffer or
+  restructure (``setup_moves``).
+* The window channels are thinned to 10% of their sites during global
+  placement, and their mouths to 40% as in release 1.1, and the rows stop
+  3 um from the macros' west and east edges, where their pins are, in
+  place of 2 um. The first global routes after repair overflowed by one
+  track beside the window macros' pins.
+* Every incremental global route of the grade's stages stops on overflow.
+  The incremental routes on the routed block set the global route's layer
+  adjustments again, the cells that a repair on the routed block did not
+  change are held while the changed ones are legalized, and the nets of
+  the tree cells that the clock balance resizes are routed again with the
+  default rule, since the tree's wider rule did not fit among the routed
+  wires.
+* M8 straps are 2.0 um wide, the layer's maximum, and the current-block
+  macros have a grid of their own, with M5 and M6 straps at half the core
+  grid's pitch, joined to their M4 pins and to the M7 pair west of M7 band
+  4, which the grid takes whole. The M9 straps, which are the block's
+  supply pins, are those of release 1.2.
+
+The steps, their causes and their figures before and after are in the run
+record of release 1.3.

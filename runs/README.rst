@@ -134,6 +134,76 @@ of each run that decided something is beside this table.
      - 0
      - 0
      - 52.5%
+   * - `grade_trial`_
+     - grade, 70,204 cells
+     - 276 x 193.86
+     - detailed placement (ideal clocks)
+     - -13.9
+     - -76.8
+     - n/a
+     - n/a
+     - n/a
+     - 51.9%
+   * - `grade_swap`_
+     - grade, threshold swap
+     - 276 x 193.86
+     - global route (stopped)
+     - -17.0
+     - -35.4
+     - +8.1
+     - 8 edges
+     - n/a
+     - 52.7%
+   * - `grade_restructure`_
+     - grade RTL patch, 69,448 cells
+     - 276 x 193.86
+     - global route
+     - -9.5
+     - -41.6
+     - +8.2
+     - 0
+     - n/a
+     - 52.7%
+   * - `grade_size`_
+     - grade, swap and sizing
+     - 276 x 193.86
+     - global route (stopped)
+     - +10.4
+     - 0
+     - +8.5
+     - 2 edges
+     - n/a
+     - 52.8%
+   * - `grade_channels`_
+     - grade, channels at 20%
+     - 276 x 193.86
+     - clock balance (stopped)
+     - +31.8
+     - 0
+     - +8.0
+     - 8 edges (clock balance)
+     - 0
+     - 52.9%
+   * - `grade_rows`_
+     - grade, new grid, rows 3 um from pin edges
+     - 276 x 193.86
+     - GDS, checks, sign-off (failed frozen)
+     - +12.8 (global route)
+     - 0
+     - +8.6 (global route)
+     - 0
+     - 0
+     - 52.6%
+   * - `grade_pins`_
+     - grade with release 1.2's pins
+     - 276 x 193.86
+     - GDS, checks, sign-off
+     - +20.2
+     - 0
+     - +8.3
+     - 1 edge (listed)
+     - 0
+     - 52.9%
 
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
@@ -146,6 +216,13 @@ of each run that decided something is beside this table.
 .. _release_1_1_try: release_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
+.. _grade_trial: release_1_3.rst
+.. _grade_swap: release_1_3.rst
+.. _grade_restructure: release_1_3.rst
+.. _grade_size: release_1_3.rst
+.. _grade_channels: release_1_3.rst
+.. _grade_rows: release_1_3.rst
+.. _grade_pins: release_1_3.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
@@ -175,3 +252,8 @@ table gives its stage's timing of the paths through its new cells alone;
 sign-off's figures for the whole block are in ``release_1_2.rst``.
 
 .. _trial_synthesis: trial_synthesis.rst
+
+The runs of the 1.2 GHz grade (release 1.3) are recorded in
+``release_1_3.rst``. Their setup and hold are on global route
+parasitics where the row says so, and otherwise on the router's own
+extraction of the final database at SS (hold the worse of SS and FF).
