@@ -21,6 +21,27 @@ unset_dont_use $hold_cells
 set masters [placed_masters]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 5
 set_dont_use $hold_cells
+
+# slew and load on the nets of the mode registers
+# Each mode holds the test-mode registers by case analysis, so the timer gives
+# the trees of their outputs no slew, and no repair sees them. A mode of its
+# own reads the functional constraints with those registers free, and the
+# nets that break a slew or load limit there, with a margin, are repaired.
+if {$eco_unheld_repair} {
+  read_sdc -mode unheld $sdc_dir/func.sdc
+  define_scene unheld_ss -mode unheld -liberty $corner_files(ss)
+  set_mode unheld
+  # a scene defined after the extraction was read has none of its own
+  read_spef $out_dir/clock_balance.spef
+  set_propagated_clock [all_clocks]
+  foreach register $held_registers {
+    unset_case_analysis [register_output $register]
+  }
+  report_check_types -max_slew -max_capacitance -violators -scenes unheld_ss
+  repair_design -slew_margin $eco_unheld_slew_margin -cap_margin $eco_unheld_slew_margin
+  report_check_types -max_slew -max_capacitance -violators -scenes unheld_ss
+  set_mode [lindex $modes 0]
+}
 check_slvt_share eco
 set_placement_padding -global -left $cell_padding -right $cell_padding
 legalize_changed $masters

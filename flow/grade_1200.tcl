@@ -32,14 +32,16 @@ set channel_density 10
 # power grid
 # At the grade's busy power (118.4 mW) the release grid dropped 2.51% on
 # VDD at u_cur_0, against 2.4%, and at most 1.43% elsewhere. The M9 straps,
-# which are the supply pins, stay as they are. M8 takes its maximum width,
-# and the current-block macros, whose column lies under M7 band 4, get M5
-# and M6 straps of their own at half the core grid's pitch.
-# The grid's west edge takes the whole of the M7 pair beside the band, as
-# its vias met the core grid's on the pair at 2.0 um (64 V6 spacing faults).
+# which are the supply pins, stay as they are. With M8 at its maximum width
+# alone the drop was 2.402% (run grade_grid_m8). A macro grid of their own
+# over the current-block macros could not reach the M7 pairs on both sides
+# of band 4, since its margin may not cover rows, and dropped 7.18% with
+# the supply joined only at its north and south edges. The current-block
+# column gets 0.576 um M6 straps of each supply between the core straps,
+# from the M7 pair west of the band to the pair east of it: 1.66% on VDD
+# and 1.39% on VSS (run grade_grid_straps; 0.864 um straps gave 1.50%).
 set m8_width 2.0
 set current_block_grid 1
-set current_block_halo {2.04 2.0 2.0 2.0}
 
 # rows beside the macros' pin edges
 # With the grid above, one gcell edge beside u_win_l1_b2's pins stayed one
@@ -54,3 +56,10 @@ set row_halo_x 3.0
 # thinning and row changes above. It is listed in signoff/pending, and
 # detailed routing starts from it.
 set route_overflow_listed 1
+
+# slew on the trees of the test-mode registers
+# Every mode holds them by case analysis, so the flow gave their nets no
+# slew, and sign-off found five pins at up to 0.336 ns against 0.32 at SS
+# on one net that setup repair had buffered with an INVx1 across the core.
+# The hold ECO repairs them with those registers free and a 15% margin.
+set eco_unheld_repair 1

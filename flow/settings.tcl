@@ -86,12 +86,11 @@ set mesh_width 1.6
 set m8_width $mesh_width
 set mesh_pitch 6.25
 set bump_pitch 50.0
-# a denser M5 and M6 grid of its own over the current-block macros
+# extra M6 straps over the current-block column, between the core straps
 set current_block_grid 0
-set current_block_halo {2.0 2.0 2.0 2.0}
-set current_block_pitch 2.7
-set current_block_m5_width 0.216
+set current_block_insts {u_cur_0.u_mem u_cur_1.u_mem}
 set current_block_m6_width 0.576
+set current_block_m6_gap 0.2
 set bump_origin {25.0 25.0}
 set bump_size 16.0
 
@@ -156,6 +155,11 @@ set clock_balance_default_rule 0
 # timing repair
 set setup_margin 0.0
 set hold_margin 8.0
+# the routed block's hold ECO repairs slew and load on the trees of the
+# registers that every mode holds by case analysis, with this margin in percent
+set eco_unheld_repair 0
+set eco_unheld_slew_margin 15
+set held_registers {u_tap.test_mode u_sync_test_clk.stage2_q u_sync_test_ring.stage2_q}
 # the kit's delay cells are barred with the other thin cells, and are freed
 # for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
