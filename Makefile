@@ -256,14 +256,16 @@ signoff: $(check_cells) $(flow_dir)/power_sources.toml
 	$(MAKE) grade-lef
 
 .PHONY: signoff-releases signoff-grade
+# One sign-off run at a time: each takes most of the memory at -j 8.
+signoff_one = mkdir -p $(signoff_log) && flock $(signoff_log)/signoff.lock signoff run
 signoff-releases: $(project_checks)
-	signoff run signoff/invermere_me.toml $(signoff_flags)
+	$(signoff_one) signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 	$(MAKE) eco-checks
-	signoff run signoff/invermere_me_eco.toml $(signoff_flags)
+	$(signoff_one) signoff/invermere_me_eco.toml $(signoff_flags)
 
 signoff-grade: grade-checks
-	signoff run signoff/invermere_me_1200.toml $(signoff_flags)
+	$(signoff_one) signoff/invermere_me_1200.toml $(signoff_flags)
 
 # project checks on the final database
 # check_flow may name another routed run, which is then read as it stands.
