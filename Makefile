@@ -244,12 +244,17 @@ signoff_flags ?=
 project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
 # Release 1.1 and its ECO are built, checked and signed off in one stream,
 # and the grade in another beside it, each stream logging to its own file.
-# The grade's abstract is compared with release 1.2's once both exist.
+# The grade's sign-off holds its pins against release 1.2's final DEF, so
+# that stream waits until the other has made the ECO's final database, or
+# has ended. The grade's abstract is compared with release 1.2's once both
+# exist.
 signoff_log := $(build)/signoff_streams
 signoff: $(check_cells) $(flow_dir)/power_sources.toml
 	mkdir -p $(signoff_log)
-	$(MAKE) signoff-releases > $(signoff_log)/releases.log 2>&1 & releases=$$!; \
-	$(MAKE) signoff-grade > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
+	rm -f $(signoff_log)/eco.ready $(signoff_log)/releases.done
+	{ $(MAKE) signoff-releases > $(signoff_log)/releases.log 2>&1; status=$$?; \
+	  touch $(signoff_log)/releases.done; exit $$status; } & releases=$$!; \
+	$(MAKE) signoff-grade wait_for_eco=1 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$releases || status=1; wait $$grade || status=1; \
 	grep -h '^SIGNOFF\|^grade-\|^eco-' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(signoff_log)/releases.log $(signoff_log)/grade.log; fi; exit $$status
@@ -262,9 +267,12 @@ signoff-releases: $(project_checks)
 	$(signoff_one) signoff/invermere_me.toml $(signoff_flags)
 	CHECK_STAGE=final $(call route_stage,flow/check_floorplan.tcl,$(flow_dir)/check_final.log)
 	$(MAKE) eco-checks
+	touch $(signoff_log)/eco.ready
 	$(signoff_one) signoff/invermere_me_eco.toml $(signoff_flags)
 
 signoff-grade: grade-checks
+	$(if $(wait_for_eco),while [ ! -e $(signoff_log)/eco.ready ] && [ ! -e $(signoff_log)/releases.done ]; do sleep 30; done)
+	test -f $(eco_flow_dir)/final.def || { echo "signoff-grade: release 1.2's final DEF $(eco_flow_dir)/final.def is missing"; exit 1; }
 	$(signoff_one) signoff/invermere_me_1200.toml $(signoff_flags)
 
 # project checks on the final database

@@ -44,18 +44,20 @@ set m8_width 2.0
 set current_block_grid 1
 
 # rows beside the macros' pin edges
-# With the grid above, one gcell edge beside u_win_l1_b2's pins stayed one
+# With the first grid fix, one gcell edge beside u_win_l1_b2's pins stayed one
 # track over after repair, where the hold cells of repair stand next to
 # the pins. Rows stop 3 um from a macro's west and east edges in place of
 # 2 um. At 4 um the overflow moved into the middle band (two edges).
 set row_halo_x 3.0
 
-# open item
-# With release 1.2's pins, the global route after repair ends with one edge
-# one track over beside u_win_l1_b2's pins (capacity 6, usage 7), after the
-# thinning and row changes above. It is listed in signoff/pending, and
-# detailed routing starts from it.
-set route_overflow_listed 1
+# overflow listed as open
+# With release 1.2's pins and the macro grid of the first grid fix, the
+# global route after repair ended with one edge one track over beside
+# u_win_l1_b2's pins (capacity 6, usage 7), after the thinning and row
+# changes above, and the grade then let one such edge pass. With the M6
+# straps of the final grid no global route of the grade overflows, so
+# none is let pass.
+set route_overflow_listed 0
 
 # slew on the trees of the test-mode registers
 # Every mode holds them by case analysis, so the flow gave their nets no
