@@ -8,6 +8,9 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
+1.3      0944d63  the 1.2 GHz grade, a second         see `Release 1.3`_
+                  implementation of release 1.2 at
+                  833 ps
 1.2      d4e5312  per-job iteration limit and IDCODE  ``SIGNOFF PASS``, run
                   version 2, as an ECO on release     ``release_1_2``
                   1.1's routed database
@@ -25,6 +28,19 @@ hold ECO, the hand-off views and their check, the project's own checks, and
 1.2 are rebuilt in the same way, and their release runs also had an empty
 ``HOME``. Only the ``SIGNOFF PASS`` of the ``signoff`` command counts as
 signed off.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.2 GHz grade, ``invermere_me_1200``: release 1.2's
+function laid out anew at 833 ps in release 1.1's floorplan, with release
+1.2's abstract, its own constraint set, layout settings, RTL patch (one
+register of the target builder) and build folder. Releases 1.1 and 1.2
+are unchanged: their final DEFs rebuilt at release 1.3's commits are
+byte-identical to their earlier builds. The grade's design, budgets and
+method are in the specification (section Release 1.3: the 1.2 GHz grade),
+its views in the integration notes (section The 1.2 GHz grade), and its
+closure steps, figures and release run in the run record of release 1.3.
 
 Release 1.2
 -----------

@@ -1342,6 +1342,28 @@ The IR allowances of 3 mW for each 64x256 macro and 1.5 mW for each other
 macro are taken at the core clock, so the grade uses 3.4 and 1.7 mW
 (scaled by 943/833), and the limit stays 2.4% per rail at the busy power.
 
+The macro clock lead window was derived again for 833 ps from each
+macro's read and write slacks on the grade's routed block (router's
+extraction at SS, run ``release_1_3``), in the terms of section Macro clock
+lead: a macro clocked L ahead of its registers has its output paths' slack
+grow by L and its input paths' slack shrink by L.
+
+==============================  ==============================================
+path                            slack with a lead L
+==============================  ==============================================
+macro output to register, SS    a + L, a = 10.8 ps at the tightest macro
+                                (``u_win_l1_b3``: 66.2 ps at a lead of 55.4 ps)
+register to macro input, SS     b - L, b = 160.8 ps at the tightest macro
+                                (``u_win_l1_b1``: 110.2 ps at a lead of 50.6 ps)
+==============================  ==============================================
+
+Every macro path keeps at least the block's worst register-to-register
+slack on the same extraction (16.1 ps) for leads from 5.3 ps to 144.7 ps,
+so the window of 30 to 70 ps holds at 833 ps and is kept; at its ends the
+tightest macro paths keep 40.8 ps (output, lead 30 ps) and 90.8 ps
+(input, lead 70 ps). Macro input hold at SS was 88.7 ps at the least
+(``u_win_l0_b2``), and sign-off timed hold at FF in every mode.
+
 Closure method
 ~~~~~~~~~~~~~~
 
@@ -1366,11 +1388,24 @@ settings:
   the tree cells that the clock balance resizes are routed again with the
   default rule, since the tree's wider rule did not fit among the routed
   wires.
-* M8 straps are 2.0 um wide, the layer's maximum, and the current-block
-  macros have a grid of their own, with M5 and M6 straps at half the core
-  grid's pitch, joined to their M4 pins and to the M7 pair west of M7 band
-  4, which the grid takes whole. The M9 straps, which are the block's
-  supply pins, are those of release 1.2.
+* M8 straps are 2.0 um wide, the layer's maximum. The current-block
+  macros lie under M7 band 4, where no M7 strap stands, and take their
+  supply through M6 from the M7 pairs on either side of the band. Over
+  their column, one extra M6 strap of each supply, 0.576 um wide, runs
+  between each pair of core M6 straps from the pair west of the band to
+  the pair east of it, with vias to the M5 straps and M7 pairs that it
+  crosses. The M9 straps, which are the block's supply pins, are those of
+  release 1.2.
+* The floorplan copies release 1.2's pins, their shapes, layers and
+  places, from release 1.1's floorplan DEF, so that the ports, pin order
+  and pin shapes equal release 1.2's.
+* The hold ECO on the routed block also repairs slew and load on the
+  trees of the test-mode registers (``u_tap.test_mode`` and the two
+  synchronizers that copy it). Every mode holds them by case analysis, so
+  the timer gives those nets no slew in any mode, and no other repair sees
+  them. A mode of its own reads the functional constraints with the
+  registers free, and nets over the limits less 15% are resized or
+  buffered.
 
 The steps, their causes and their figures before and after are in the run
 record of release 1.3.

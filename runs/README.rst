@@ -197,13 +197,83 @@ of each run that decided something is beside this table.
    * - `grade_pins`_
      - grade with release 1.2's pins
      - 276 x 193.86
-     - GDS, checks, sign-off
+     - GDS, checks
      - +20.2
      - 0
      - +8.3
      - 1 edge (listed)
      - 0
      - 52.9%
+   * - `grade_signoff_working`_
+     - layout of grade_pins
+     - 276 x 193.86
+     - sign-off (failed ir and electrical)
+     - +29.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 1 edge (listed)
+     - 0
+     - 52.9%
+   * - `grade_grid_m8`_
+     - supply wiring only, on grade_pins' routing
+     - 276 x 193.86
+     - grid, sign-off power and ir alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `grade_grid_straps`_
+     - supply wiring only, on grade_pins' routing
+     - 276 x 193.86
+     - grid, sign-off power and ir alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `grade_grid_wide`_
+     - supply wiring only, on grade_pins' routing
+     - 276 x 193.86
+     - grid, sign-off power and ir alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `grade_unheld_eco`_
+     - hold ECO on grade_pins' clock balance database
+     - 276 x 193.86
+     - hold ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 53.1%
+   * - `release_1_3_first`_
+     - grade, 69,448 cells synthesized
+     - 276 x 193.86
+     - GDS, views, checks, sign-off (failed frozen: no release 1.2 DEF yet)
+     - +16.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 52.7%
+   * - `release_1_3`_
+     - grade, 69,448 cells synthesized
+     - 276 x 193.86
+     - GDS, views, checks, sign-off
+     - +16.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 52.7%
 
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
@@ -223,6 +293,13 @@ of each run that decided something is beside this table.
 .. _grade_channels: release_1_3.rst
 .. _grade_rows: release_1_3.rst
 .. _grade_pins: release_1_3.rst
+.. _grade_signoff_working: release_1_3.rst
+.. _grade_grid_m8: release_1_3.rst
+.. _grade_grid_straps: release_1_3.rst
+.. _grade_grid_wide: release_1_3.rst
+.. _grade_unheld_eco: release_1_3.rst
+.. _release_1_3_first: release_1_3.rst
+.. _release_1_3: release_1_3.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
