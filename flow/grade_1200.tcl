@@ -32,15 +32,17 @@ set channel_density 10
 # power grid
 # At the grade's busy power (118.4 mW) the release grid dropped 2.51% on
 # VDD at u_cur_0, against 2.4%, and at most 1.43% elsewhere. The M9 straps,
-# which are the supply pins, stay as they are. With M8 at its maximum width
-# alone the drop was 2.402% (run grade_grid_m8). A macro grid of their own
-# over the current-block macros could not reach the M7 pairs on both sides
-# of band 4, since its margin may not cover rows, and dropped 7.18% with
-# the supply joined only at its north and south edges. The current-block
-# column gets 0.576 um M6 straps of each supply between the core straps,
-# from the M7 pair west of the band to the pair east of it: 1.66% on VDD
-# and 1.39% on VSS (run grade_grid_straps; 0.864 um straps gave 1.50%).
-set m8_width 2.0
+# which are the supply pins, stay as they are. M8 at its maximum width of
+# 2.0 um alone dropped 2.402% (run grade_grid_m8), and it lengthened the M9
+# VSS pins by 0.2 um, as they end on the outermost M8 strap, so the grade's
+# abstract differed from release 1.2's: M8 keeps release 1.2's width. A
+# macro grid of their own over the current-block macros could not reach
+# the M7 pairs on both sides of band 4, since its margin may not cover
+# rows, and dropped 7.18% with the supply joined only at its north and
+# south edges. The current-block column gets 0.576 um M6 straps of each
+# supply between the core straps, from the M7 pair west of the band to the
+# pair east of it (1.66% on VDD and 1.39% on VSS with M8 at 2.0 um, run
+# grade_grid_straps; 0.864 um straps gave 1.50%).
 set current_block_grid 1
 
 # rows beside the macros' pin edges
