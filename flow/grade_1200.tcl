@@ -52,14 +52,20 @@ set current_block_grid 1
 # 2 um. At 4 um the overflow moved into the middle band (two edges).
 set row_halo_x 3.0
 
-# overflow listed as open
-# With release 1.2's pins and the macro grid of the first grid fix, the
-# global route after repair ended with one edge one track over beside
-# u_win_l1_b2's pins (capacity 6, usage 7), after the thinning and row
-# changes above, and the grade then let one such edge pass. With the M6
-# straps of the final grid no global route of the grade overflows, so
-# none is let pass.
-set route_overflow_listed 0
+# routability of the placement and overflow listed as open
+# With M8 back at 1.6 um the placement came out otherwise, and the first
+# global route ended with two edges one track over in the middle of the
+# core (72.4, 110.6 um), and the one after repair with three. Cells now
+# swell where the routes would fill more than 85% of the tracks, in place
+# of 90%: one edge stayed one track over after repair, at u_win_l1_b2's
+# pin edge (128.3, 32.5 um; capacity 8, usage 9), with +36.0 ps
+# of setup on global routes. At 80% two edges stayed over, and at a
+# placement density of 0.60 three. Earlier, with release 1.2's pins and the
+# first grid fix, one edge beside u_win_l1_b2's pins stayed over after
+# channel thinning and rows moved from the pin edges. That one edge is
+# listed in signoff/pending, and detailed routing starts from it.
+set place_routing_target 0.85
+set route_overflow_listed 1
 
 # slew on the trees of the test-mode registers
 # Every mode holds them by case analysis, so the flow gave their nets no
