@@ -73,3 +73,14 @@ set route_overflow_listed 1
 # on one net that setup repair had buffered with an INVx1 across the core.
 # The hold ECO repairs them with those registers free and a 15% margin.
 set eco_unheld_repair 1
+
+# macro clock lead window at 833 ps
+# Release 1.1's 30 to 70 ps is a band around the chains' 50 ps target; its
+# bound from the macros' slacks was about 15 to 120 ps at 943 ps. At 833 ps
+# the same bound on the grade's routed block, with the extraction that
+# sign-off uses, is 8.7 to 89.6 ps: below it u_win_l1_b3's read paths, and
+# above it u_win_l0_b3's write paths, would have less slack than the
+# block's worst register path (56.8 ps). The window is that bound, rounded
+# inwards. The chains keep their 50 ps target.
+set macro_lead_window {10.0 85.0}
+
