@@ -254,6 +254,56 @@ of each run that decided something is beside this table.
      - 0
      - 0
      - 53.1%
+   * - `grade_abstract`_
+     - supply wiring only (M8 at 1.6 um), on release_1_3_first's routing
+     - 276 x 193.86
+     - grid, sign-off power and ir alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `grade_m8_back`_
+     - grade, M8 at 1.6 um
+     - 276 x 193.86
+     - global route (stopped)
+     - +20.2 (global route)
+     - 0
+     - +8.2 (global route)
+     - 3 edges
+     - n/a
+     - 52.8%
+   * - `grade_rc85`_
+     - grade, cells swell above 85% of the tracks
+     - 276 x 193.86
+     - GDS, figures check (leads 23.6 to 68.7 ps)
+     - +50.2
+     - 0
+     - +8.2
+     - 1 edge (listed)
+     - 0
+     - 52.7%
+   * - `grade_rc80`_
+     - grade, cells swell above 80% of the tracks
+     - 276 x 193.86
+     - global route (stopped)
+     - +16.0 (global route)
+     - 0
+     - +8.0 (global route)
+     - 2 edges
+     - n/a
+     - 52.6%
+   * - `grade_density60`_
+     - grade, placement density 0.60
+     - 276 x 193.86
+     - global route (stopped)
+     - +10.0 (global route)
+     - 0
+     - not read
+     - 3 edges
+     - n/a
+     - not read
    * - `release_1_3_first`_
      - grade, 69,448 cells synthesized
      - 276 x 193.86
@@ -298,6 +348,11 @@ of each run that decided something is beside this table.
 .. _grade_grid_straps: release_1_3.rst
 .. _grade_grid_wide: release_1_3.rst
 .. _grade_unheld_eco: release_1_3.rst
+.. _grade_abstract: release_1_3.rst
+.. _grade_m8_back: release_1_3.rst
+.. _grade_rc85: release_1_3.rst
+.. _grade_rc80: release_1_3.rst
+.. _grade_density60: release_1_3.rst
 .. _release_1_3_first: release_1_3.rst
 .. _release_1_3: release_1_3.rst
 
