@@ -8,7 +8,7 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
-1.3      0944d63  the 1.2 GHz grade, a second         see `Release 1.3`_
+1.3      32d474e  the 1.2 GHz grade, a second         see `Release 1.3`_
                   implementation of release 1.2 at
                   833 ps
 1.2      d4e5312  per-job iteration limit and IDCODE  ``SIGNOFF PASS``, run

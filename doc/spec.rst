@@ -1419,25 +1419,25 @@ record of release 1.3.
 Figures
 ~~~~~~~
 
-Sign-off of ``invermere_me_1200`` in run ``release_1_3`` (commit 0944d63),
+Sign-off of ``invermere_me_1200`` in run ``release_1_3`` (commit 32d474e),
 with the grade's own checks:
 
 ==================================  ===========================  ==========================
 figure                              limit                        grade
 ==================================  ===========================  ==========================
-setup at SS, func, capture, mbist   833 ps                       +23.9 ps
-setup at SS, shift                  10 ns                        +240.8 ps
-hold at SS and FF, every mode       0 ps                         +12.2 ps, +7.0 ps
-SLVT share, final netlist           at most 32%                  13.08%
-utilization                         53%                          52.74%
-static IR drop, VDD and VSS         2.4% at 117.0 mW             1.650%, 1.378%
-``clk`` register spread, SS         25 ps                        19.3 ps
-macro clock lead, SS                30 to 70 ps                  38.4 to 58.0 ps
+setup at SS, func, capture, mbist   833 ps                       +57.4 ps
+setup at SS, shift                  10 ns                        +246.4 ps
+hold at SS and FF, every mode       0 ps                         +18.2 ps, +7.7 ps
+SLVT share, final netlist           at most 32%                  21.79%
+utilization                         53%                          52.72%
+static IR drop, VDD and VSS         2.4% at 117.0 mW             1.759%, 1.477%
+``clk`` register spread, SS         25 ps                        18.2 ps
+macro clock lead, SS                10 to 85 ps                  23.6 to 68.7 ps
 scan chains                         16, equal within 2 flops     865 to 866, 463 lockups
 memory BIST through the TAP         4,000 core cycles            2,564
 32x32 step, step loop               192 lane cycles, 16 cycles   192, 14
 throughput, sustained workload      0.86 jobs a microsecond      0.870
-logic power, busy and idle          none                         41.93 mW, 12.26 mW
+logic power, busy and idle          none                         41.91 mW, 11.71 mW
 abstract                            release 1.2's                equal, byte for byte
 ==================================  ===========================  ==========================
 

@@ -24,19 +24,19 @@ invermere_me_1200,bench_jobs_per_us,0.8703
 invermere_me_1200,bench_loop_cycles,14
 invermere_me_1200,bench_mbist_cycles,2564
 invermere_me_1200,bench_step_cycles,192
-invermere_me_1200,cell_area_um2,12696.5
+invermere_me_1200,cell_area_um2,12601.6
 invermere_me_1200,core_area_um2,53504.2
 invermere_me_1200,die_area_um2,55553.8
 invermere_me_1200,excepted_endpoints,2274
 invermere_me_1200,exceptions,16
-invermere_me_1200,hold_slack_ns,0.008036
+invermere_me_1200,hold_slack_ns,0.007706
 invermere_me_1200,max_delays_ns,0.833
 invermere_me_1200,period_ns,0.833
-invermere_me_1200,power_mw,118.597
-invermere_me_1200,setup_slack_ns,0.029431
+invermere_me_1200,power_mw,116.959
+invermere_me_1200,setup_slack_ns,0.057389
 invermere_me_1200,synth_cells,69436
 invermere_me_1200,timed_endpoints,125071
-invermere_me_1200,wire_length_um,1.0816e+06
+invermere_me_1200,wire_length_um,1.09177e+06
 invermere_me_eco,bench_busy_from_ns,15767.8
 invermere_me_eco,bench_busy_to_ns,15947.9
 invermere_me_eco,bench_jobs_per_us,0.7688
