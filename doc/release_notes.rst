@@ -8,9 +8,9 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
-1.3      32d474e  the 1.2 GHz grade, a second         see `Release 1.3`_
-                  implementation of release 1.2 at
-                  833 ps
+1.3      32d474e  the 1.2 GHz grade, a second         ``SIGNOFF PASS`` for all
+                  implementation of release 1.2 at    three configurations, run
+                  833 ps                              ``release_1_3``
 1.2      d4e5312  per-job iteration limit and IDCODE  ``SIGNOFF PASS``, run
                   version 2, as an ECO on release     ``release_1_2``
                   1.1's routed database

@@ -315,13 +315,13 @@ of each run that decided something is beside this table.
      - 0
      - 52.7%
    * - `release_1_3`_
-     - grade, 69,448 cells synthesized
+     - grade, 69,448 cells synthesized, with releases 1.1 and 1.2
      - 276 x 193.86
-     - GDS, views, checks, sign-off
-     - +16.1
+     - GDS, views, checks, sign-off of all three (PASS)
+     - +50.2
      - 0
-     - +8.4
-     - 0
+     - +8.2
+     - 1 edge (listed)
      - 0
      - 52.7%
 

@@ -328,7 +328,14 @@ Step 15, the release run (run ``release_1_3``)
    idle at 833 ps, the views and their check, and the proof of the final
    netlist against the grade's RTL (EQUIVALENT, exit 0). Release 1.1 gave
    ``SIGNOFF PASS invermere_me: 30 passed; not applicable: frozen,
-   antenna, levels, faults``. The ECO's and the grade's release sign-offs were still running when this record was written.
+   antenna, levels, faults``. Release 1.2 gave ``SIGNOFF PASS invermere_me_eco: 31 passed;
+   not applicable: antenna, levels, faults`` and the grade ``SIGNOFF PASS
+   invermere_me_1200: 31 passed; not applicable: antenna, levels,
+   faults``, with the same figures as its record run below, and the last
+   step, ``make grade-lef``, printed that the grade's abstract equals
+   release 1.2's byte for byte. ``make`` ended with exit 0 after 199
+   minutes. The verdict lines and the grade's check summary are in
+   ``signoff_release_1_3.txt`` beside this record.
 
    ``signoff.csv`` was renewed for the grade by a run of its own
    (``signoff run signoff/invermere_me_1200.toml --record -j 8``, run
