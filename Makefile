@@ -238,29 +238,29 @@ check-lef: $(views_lef)
 	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-# Both configurations are signed off: release 1.1 and the functional ECO on
-# its database. signoff_flags=--release runs them with the release bars.
+# make signoff builds all five configurations and signs off the two B0
+# revisions, each with the project's own checks first. Release 1.1 and 1.2
+# with revision B0 go in one stream, and the grade with its revision B0 in
+# another beside it, each stream logging to its own file. signoff_earlier=1
+# signs off releases 1.1, 1.2 and 1.3 too. The earlier releases' final DEFs
+# are compared with their signed-off builds, both revisions' abstracts with
+# release 1.2's, and each revision takes the metal-only trial.
 signoff_flags ?=
+signoff_earlier ?=
 project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
-# Release 1.1 and its ECO are built, checked and signed off in one stream,
-# and the grade in another beside it, each stream logging to its own file.
-# The grade's sign-off holds its pins against release 1.2's final DEF, so
-# that stream waits until the other has made the ECO's final database, or
-# has ended. The grade's abstract is compared with release 1.2's once both
-# exist.
 signoff_log := $(build)/signoff_streams
 signoff: $(check_cells) $(flow_dir)/power_sources.toml
 	mkdir -p $(signoff_log)
 	rm -f $(signoff_log)/eco.ready $(signoff_log)/releases.done
-	{ $(MAKE) signoff-releases > $(signoff_log)/releases.log 2>&1; status=$$?; \
+	{ $(MAKE) signoff-b0 > $(signoff_log)/releases.log 2>&1; status=$$?; \
 	  touch $(signoff_log)/releases.done; exit $$status; } & releases=$$!; \
-	$(MAKE) signoff-grade wait_for_eco=1 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-grade-b0 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$releases || status=1; wait $$grade || status=1; \
-	grep -h '^SIGNOFF\|^grade-\|^eco-' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
+	grep -h '^SIGNOFF\|^grade-\|^eco-\|^b0-\|^metal_trial' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(signoff_log)/releases.log $(signoff_log)/grade.log; fi; exit $$status
-	$(MAKE) grade-lef
+	$(MAKE) release-defs b0-lef $(if $(signoff_earlier),grade-lef)
 
-.PHONY: signoff-releases signoff-grade
+.PHONY: signoff-releases signoff-grade signoff-b0 signoff-grade-b0 release-defs
 # One sign-off run at a time: each takes most of the memory at -j 8.
 signoff_one = mkdir -p $(signoff_log) && flock $(signoff_log)/signoff.lock signoff run
 signoff-releases: $(project_checks)
@@ -271,9 +271,23 @@ signoff-releases: $(project_checks)
 	$(signoff_one) signoff/invermere_me_eco.toml $(signoff_flags)
 
 signoff-grade: grade-checks
-	$(if $(wait_for_eco),while [ ! -e $(signoff_log)/eco.ready ] && [ ! -e $(signoff_log)/releases.done ]; do sleep 30; done)
+	$(if $(or $(wait_for_eco),$(signoff_earlier)),while [ ! -e $(signoff_log)/eco.ready ] && [ ! -e $(signoff_log)/releases.done ]; do sleep 30; done)
 	test -f $(eco_flow_dir)/final.def || { echo "signoff-grade: release 1.2's final DEF $(eco_flow_dir)/final.def is missing"; exit 1; }
 	$(signoff_one) signoff/invermere_me_1200.toml $(signoff_flags)
+
+signoff-b0: $(if $(signoff_earlier),signoff-releases)
+	$(MAKE) b0-checks
+	$(signoff_one) signoff/invermere_me_b0.toml $(signoff_flags)
+	$(MAKE) b0-metal-trial
+
+signoff-grade-b0: $(if $(signoff_earlier),signoff-grade)
+	$(MAKE) grade-b0-checks
+	$(signoff_one) signoff/invermere_me_1200_b0.toml $(signoff_flags)
+	$(MAKE) grade-b0-metal-trial
+
+# the earlier releases' final DEFs equal those that were signed off
+release-defs: eco-final grade-final
+	md5sum -c signoff/release_defs.md5
 
 # project checks on the final database
 # check_flow may name another routed run, which is then read as it stands.
@@ -709,7 +723,159 @@ grade-lef: eco-lef
 	cmp $(eco_dir)/views/invermere_me.lef $(grade_dir)/views/invermere_me.lef \
 	  && echo "grade-lef: the grade's abstract equals release 1.2's byte for byte"
 
+# release 1.4: revision B0 of both grades
+# Each revision is an ECO on a signed-off routed database: b0 on release
+# 1.2's, grade_b0 on the 1.2 GHz grade's. Its RTL is the start's RTL with
+# b0/rtl.patch applied last, which adds the spare groups and the IDCODE
+# version cells. Sources, synthesis, layout and checks go to the revision's
+# own build folder. The rules below run with one revision's variables, which
+# the targets b0-* and grade-b0-* pass to a make of their own.
+rev_name ?= b0
+rev_dir ?= $(build)/b0
+rev_patches ?= eco/rtl.patch b0/rtl.patch
+rev_start ?= $(eco_flow_dir)
+rev_start_stamp ?= $(eco_flow_dir)/eco_final.sha
+rev_groups := b0/spare_groups.txt
+rev_rtl_files := $(notdir $(rtl)) spare_group.sv version_bit_low.sv version_bit_high.sv
+rev_rtl = $(addprefix $(rev_dir)/rtl/,$(rev_rtl_files))
+rev_netlist = $(rev_dir)/synth/invermere_me.v
+rev_flow = $(rev_dir)/flow
+rev_stage_includes = flow/settings.tcl flow/scan_trace.tcl flow/eco_common.tcl $(grade_settings)
+rev_env = FLOW_OUT=$(abspath $(rev_flow)) REVISION_START_FLOW=$(abspath $(rev_start)) \
+  ECO_NETLIST=$(abspath $(rev_netlist)) REVISION_GROUPS=$(abspath $(rev_groups))
+
+$(rev_dir)/sources.sha: FORCE
+	$(call stamp,$(rtl) $(tb_sources) $(rev_patches) eco/tb.patch)
+
+$(rev_dir)/sources: $(rev_dir)/sources.sha
+	rm -rf $(rev_dir)/rtl $(rev_dir)/tb
+	cp -r rtl $(rev_dir)/rtl
+	cp -r tb $(rev_dir)/tb
+	for patch in $(rev_patches); do patch -p1 -F0 --no-backup-if-mismatch -d $(rev_dir)/rtl < $$patch || exit 1; done
+	patch -p1 -F0 --no-backup-if-mismatch -d $(rev_dir)/tb < eco/tb.patch
+	touch $@
+
+$(rev_dir)/synth/inputs.sha: $(rev_dir)/sources FORCE
+	$(call stamp,$(rev_dir)/sources.sha $(constraints) tools/synth.tcl,LANES=$(LANES))
+
+$(rev_netlist): $(rev_dir)/synth/inputs.sha
+	$(call synthesize,$(rev_dir)/synth,$(LANES),$(sdc_dir)/func.sdc,$(rev_dir)/rtl)
+
+# The first stage adds the revision's cells and saves its database under
+# the name of release 1.2's first ECO stage, so that release 1.2's routing
+# and final stages run on it unchanged. Repair is release 1.2's stage with
+# the nets that it unwires routed again.
+$(rev_flow)/functional_eco.sha: $(rev_start_stamp) $(rev_dir)/synth/inputs.sha FORCE
+	$(call stamp,flow/revision_b0.tcl $(rev_stage_includes) $(rev_groups) $(constraints) $(filter %.sha,$^))
+$(rev_flow)/eco_route.sha: $(rev_flow)/functional_eco.sha FORCE
+	$(call stamp,flow/eco_route.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+$(rev_flow)/eco_repair.sha: $(rev_flow)/eco_route.sha FORCE
+	$(call stamp,flow/revision_repair.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+$(rev_flow)/eco_final.sha: $(rev_flow)/eco_repair.sha FORCE
+	$(call stamp,flow/eco_final.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+
+$(rev_flow)/functional_eco.odb: $(rev_flow)/functional_eco.sha | $(rev_start)/final.odb $(rev_netlist)
+	$(rev_env) $(call route_stage,flow/revision_b0.tcl,$(rev_flow)/revision_b0.log)
+$(rev_flow)/eco_route.odb: $(rev_flow)/eco_route.sha | $(rev_flow)/functional_eco.odb
+	$(rev_env) $(call route_stage,flow/eco_route.tcl,$(rev_flow)/eco_route.log)
+$(rev_flow)/eco_repair.odb: $(rev_flow)/eco_repair.sha | $(rev_flow)/eco_route.odb
+	$(rev_env) $(call route_stage,flow/revision_repair.tcl,$(rev_flow)/eco_repair.log)
+$(rev_flow)/final.odb: $(rev_flow)/eco_final.sha | $(rev_flow)/eco_repair.odb
+	$(rev_env) $(call route_stage,flow/eco_final.tcl,$(rev_flow)/eco_final.log)
+$(rev_flow)/final.def $(rev_flow)/final.v: $(rev_flow)/final.odb ;
+
+.PHONY: rev-sources rev-synth rev-final rev-checks rev-equiv rev-lef rev-spares
+rev-sources: $(rev_dir)/sources
+rev-synth: $(rev_netlist)
+rev-final: $(rev_dir)/sources $(rev_flow)/final.odb
+	$(MAKE) $(rev_check_vars) $(check_flow)/invermere_me.gds $(check_flow)/scan_chains.txt
+
+# the revision's checks, on its final database at its own clock
+rev_check_vars = check_flow=$(rev_flow) views_dir=$(rev_dir)/views checks_dir=$(rev_dir)/checks \
+  power_dir=$(rev_dir)/power check_rtl="$(rev_rtl)" gate_hold_netlist=$(rev_netlist) idcode=$(eco_idcode) \
+  power_busy_files="$(check_cells) $(check_macros) $(rev_flow)/final.v $(rev_dir)/tb/me_job.sv \
+    $(rev_dir)/tb/me_ref_model.sv $(rev_dir)/tb/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
+
+rev-checks: rev-final rev-equiv rev-spares
+	$(MAKE) $(rev_check_vars) $(project_checks)
+	CHECK_STAGE=final FLOW_OUT=$(abspath $(rev_flow)) \
+	  $(call route_stage,flow/check_floorplan.tcl,$(rev_flow)/check_final.log)
+
+# the final netlist is proved against the revision's RTL
+rev-equiv: rev-final
+	$(call prove_equal,$(rev_flow)/final.v,$(rev_dir)/equivalence,$(LANES),$(rev_dir)/rtl,$(rev_dir)/synth)
+
+# the spare groups of the final database, and the hand-off list of them
+rev-spares: rev-final
+	mkdir -p $(rev_dir)/views
+	FLOW_OUT=$(abspath $(rev_flow)) SPARE_LIST=$(abspath $(rev_dir)/views/spare_cells.txt) \
+	  $(call route_stage,flow/check_spares.tcl,$(rev_flow)/check_spares.log) > $(rev_flow)/check_spares.out 2>&1 \
+	  || { grep -h '^check_spares\|^FAIL\|rror' $(rev_flow)/check_spares.out; exit 1; }
+	grep -h '^check_spares\|^PASS\|^FAIL' $(rev_flow)/check_spares.out
+
+# metal-only trial on a copy of the revision's final database
+# Version bit 28 moves to its tie-high cell and one spare flop joins the
+# shortest chain. The copy must keep the base layers, shift through every
+# chain, read the version 3 through the TAP, and fail the spare checks.
+rev_config ?= invermere_me_b0
+rev_trial = $(rev_dir)/metal_trial
+trial_idcode := 34D45001
+rev-metal-trial: rev-final
+	mkdir -p $(rev_trial)
+	FLOW_OUT=$(abspath $(rev_trial)) TRIAL_START_FLOW=$(abspath $(rev_flow)) \
+	  $(call route_stage,flow/metal_trial.tcl,$(rev_trial)/metal_trial.log) > $(rev_trial)/metal_trial.out 2>&1 \
+	  || { tail -n 20 $(rev_trial)/metal_trial.out; exit 1; }
+	grep -h '^metal_trial' $(rev_trial)/metal_trial.out
+	signoff run signoff/$(rev_config)_metal.toml --only frozen --out $(rev_trial)/frozen > $(rev_trial)/frozen.log 2>&1 \
+	  || { tail -n 20 $(rev_trial)/frozen.log; exit 1; }
+	tail -n 3 $(rev_trial)/frozen.log
+	$(MAKE) $(rev_check_vars) check_flow=$(rev_trial) checks_dir=$(rev_trial)/checks check-scan
+	printf '%s\n' +incdir+tests/netlist $(check_cells) $(check_macros) $(rev_trial)/final.v \
+	  tests/netlist/reset_x_tb.sv > $(rev_trial)/checks/reset_netlist.f
+	$(call check_simulate_netlist,$(rev_trial)/checks/reset_netlist.f,reset_x_tb,+period_ns=$(core_period_ns) +reset_cycles=$(reset_cycles) \
+	  +idcode=$(trial_idcode),$(rev_trial)/checks/reset_netlist.log)
+	grep -h '^RESET' $(rev_trial)/checks/reset_netlist.log
+	! FLOW_OUT=$(abspath $(rev_trial)) $(call route_stage,flow/check_spares.tcl,$(rev_trial)/check_spares.log) \
+	  > $(rev_trial)/check_spares.out 2>&1
+	grep -h '^FAIL' $(rev_trial)/check_spares.out
+
+# the revisions' variables
+b0_vars = rev_name=b0 rev_config=invermere_me_b0 rev_dir=$(build)/b0 rev_start=$(eco_flow_dir) rev_start_stamp=$(eco_flow_dir)/eco_final.sha \
+  rev_patches="eco/rtl.patch b0/rtl.patch" figures_sources=$(flow_dir)/power_sources.toml
+grade_b0_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b0 rev_config=invermere_me_1200_b0 rev_dir=$(build)/grade_1200_b0 rev_start=$(grade_flow_dir) \
+  rev_start_stamp=$(grade_flow_dir)/final.sha rev_patches="eco/rtl.patch grade_1200/rtl.patch b0/rtl.patch" \
+  sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
+  figures_sources=$(grade_flow_dir)/power_sources.toml
+
+.PHONY: b0-synth b0-final b0-checks b0-metal-trial grade-b0-synth grade-b0-final grade-b0-checks grade-b0-metal-trial b0-lef
+b0-synth: eco-final
+	$(MAKE) $(b0_vars) rev-synth
+b0-final: eco-final
+	$(MAKE) $(b0_vars) rev-final
+b0-checks: b0-final $(flow_dir)/power_sources.toml
+	$(MAKE) $(b0_vars) rev-checks
+b0-metal-trial: b0-final
+	$(MAKE) $(b0_vars) rev-metal-trial
+grade-b0-metal-trial: grade-b0-final
+	$(MAKE) $(grade_b0_vars) rev-metal-trial
+grade-b0-synth: grade-sources
+	$(MAKE) $(grade_b0_vars) rev-synth
+grade-b0-final: grade-final
+	$(MAKE) $(grade_b0_vars) rev-final
+grade-b0-checks: grade-b0-final
+	$(MAKE) $(grade_vars) $(grade_flow_dir)/power_sources.toml
+	$(MAKE) $(grade_b0_vars) rev-checks
+
+# both revisions keep release 1.2's abstract byte for byte
+b0-lef: eco-lef
+	$(MAKE) $(b0_vars) $(build)/b0/views/invermere_me.lef
+	$(MAKE) $(grade_b0_vars) $(build)/grade_1200_b0/views/invermere_me.lef
+	for revision in b0 grade_1200_b0; do \
+	  cmp $(eco_dir)/views/invermere_me.lef $(build)/$$revision/views/invermere_me.lef || exit 1; \
+	  echo "b0-lef: $$revision's abstract equals release 1.2's byte for byte"; done
+
 clean:
-	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir) $(grade_dir)
+	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir) $(grade_dir) \
+	  $(build)/b0 $(build)/grade_1200_b0
 
 FORCE:

@@ -331,7 +331,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {$unmarked} {
   lappend chain_faults "$unmarked clock branch changes without a lockup latch"
 }
-set total [llength [scan_flops]]
+# spare flops of revision B0 stay off the chains
+set total 0
+foreach inst [scan_flops] {
+  if {![string match spare_* [$inst getName]]} {
+    incr total
+  }
+}
 if {$chained != $total} {
   lappend chain_faults "$chained of $total scan flops on chains"
 }

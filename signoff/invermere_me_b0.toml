@@ -1,0 +1,110 @@
+# Release 1.4: revision B0 of release 1.2, with spare groups and the IDCODE
+# version cells added to release 1.2's final database (build/eco/flow).
+# The bump sources are the same M9 strap points as release 1.2's.
+include = ["signoff/invermere_me_b0.limits.toml", "signoff/power_sources.toml"]
+design = "b0/design.json"
+
+[files]
+synth = "build/b0/synth/invermere_me.v"
+def = "build/b0/flow/final.def"
+gds = "build/b0/flow/invermere_me.gds"
+
+# modes, each held by case analysis on scan_en and the mode registers
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# macros
+# The kit ships no model for the fakeram7 macros, and its fakeram_256x64 model
+# merges writes into the old word, so the testbench models stand in for all three.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the shifted bit for half a cycle where a chain passes between clock branches"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req", "u_mbist.bist_done", "u_mbist.bist_active", "bist_fail_any", "u_ring.req", "u_ring.ack", "u_ring.lambda_loaded", "u_fill.win_loaded", "u_rst_stage_core.rst", "u_intake.job_error"]
+reason = "single bits that change once per handshake or event, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_lambda", "u_ring.cross_qp", "u_ring.cross_data"]
+reason = "the ring's write is held from before the request rises until the acknowledge returns, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.cycles", "u_mbist.bist_pass", "u_mbist.fail"]
+reason = "BIST status is held once BIST is done, and the TAP captures it only when the synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func", "mbist"]
+reason = "each reset is sampled by its own reset_sync in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives each reset straight from its pin through the reset_sync bypass"
+
+# committed copies of generated files
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
+
+# the revision keeps its start's layout
+# New cells stand only where fill stood: the ECO stage removes the fill
+# under them and fills the gaps again, and lists the fill it removed. The
+# comparison leaves fill out. The TAP gates that the version field left
+# without a load are disconnected and stay in place. The cells added are
+# listed in the run record.
+[frozen]
+start = "build/eco/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# 43 spare groups of 25 cells, 8 version cells and the TAP's copied gates
+[[goal]]
+figure = "cells_added"
+max = 1200
