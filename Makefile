@@ -598,6 +598,15 @@ ci:
 	  > $(ci_dir)/grade_bench.log 2>&1 & grade=$$!; \
 	status=0; wait $$eco || status=1; wait $$grade || status=1; \
 	tail -n 3 $(ci_dir)/eco_bench.log $(ci_dir)/grade_bench.log; exit $$status
+	# revision B0 of both grades: the lock and the design description
+	$(MAKE) $(b0_vars) rev-sources
+	$(MAKE) $(grade_b0_vars) rev-sources
+	signoff run signoff/invermere_me_b0.toml --only lock,design --out $(ci_dir)/b0_design \
+	  > $(ci_dir)/b0_design.log 2>&1 & b0=$$!; \
+	signoff run signoff/invermere_me_1200_b0.toml --only lock,design --out $(ci_dir)/grade_b0_design \
+	  > $(ci_dir)/grade_b0_design.log 2>&1 & grade=$$!; \
+	status=0; wait $$b0 || status=1; wait $$grade || status=1; \
+	tail -n 3 $(ci_dir)/b0_design.log $(ci_dir)/grade_b0_design.log; exit $$status
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))

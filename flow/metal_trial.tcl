@@ -72,11 +72,16 @@ proc distance {a b} {
 set low [find u_tap.u_version_28.u_low]
 set high [find u_tap.u_version_28.u_high]
 set version_net [output_of $low L]
-if {$version_net eq "NULL" || [output_of $high H] ne "NULL"} {
+set spare_net [output_of $high H]
+if {$version_net eq "NULL" || ($spare_net ne "NULL" && [llength [$spare_net getITerms]] > 1)} {
   error "metal_trial: version bit 28 is not on its tie-low cell"
 }
 touch $version_net
 [pin_of $low L] disconnect
+if {$spare_net ne "NULL"} {
+  [pin_of $high H] disconnect
+  odb::dbNet_destroy $spare_net
+}
 [pin_of $high H] connect $version_net
 puts "metal_trial: version bit 28 moved from [plain [$low getName]] to [plain [$high getName]]"
 
@@ -154,13 +159,20 @@ set neighbour [lindex $neighbour 1]
 set end_net [$exit getNet]
 attach [pin_of $latch D] $end_net
 attach [pin_of $latch CLK] [output_of $tail CLK]
-set latch_net [odb::dbNet_create $block "${group}_lockup_q"]
-attach [pin_of $latch Q] $latch_net
+# the open outputs already sit on nets of their own, which now gain loads
+set latch_net [output_of $latch Q]
+if {$latch_net eq "NULL"} {
+  set latch_net [odb::dbNet_create $block "${group}_lockup_q"]
+  attach [pin_of $latch Q] $latch_net
+}
 attach [pin_of $flop SI] $latch_net
 attach [pin_of $flop CLK] [output_of $neighbour CLK]
 attach [pin_of $flop SE] [output_of $neighbour SE]
-set flop_net [odb::dbNet_create $block "${group}_flop_0_qn"]
-attach [pin_of $flop QN] $flop_net
+set flop_net [output_of $flop QN]
+if {$flop_net eq "NULL"} {
+  set flop_net [odb::dbNet_create $block "${group}_flop_0_qn"]
+  attach [pin_of $flop QN] $flop_net
+}
 attach $exit $flop_net
 puts "metal_trial: [plain [$flop getName]] joins chain $chain behind [plain [$tail getName]] through [plain [$latch getName]],\
 clocked from [plain [[output_of $neighbour CLK] getName]] beside [plain [$neighbour getName]]"
