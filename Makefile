@@ -856,7 +856,7 @@ grade_b0_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b0 rev_config=inver
   sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
   figures_sources=$(grade_flow_dir)/power_sources.toml
 
-.PHONY: b0-synth b0-final b0-checks b0-metal-trial grade-b0-synth grade-b0-final grade-b0-checks grade-b0-metal-trial b0-lef
+.PHONY: b0-synth b0-final b0-checks b0-spares grade-b0-spares b0-metal-trial grade-b0-synth grade-b0-final grade-b0-checks grade-b0-metal-trial b0-lef
 b0-synth: eco-final
 	$(MAKE) $(b0_vars) rev-synth
 b0-final: eco-final
@@ -867,6 +867,10 @@ b0-metal-trial: b0-final
 	$(MAKE) $(b0_vars) rev-metal-trial
 grade-b0-metal-trial: grade-b0-final
 	$(MAKE) $(grade_b0_vars) rev-metal-trial
+b0-spares: b0-final
+	$(MAKE) $(b0_vars) rev-spares
+grade-b0-spares: grade-b0-final
+	$(MAKE) $(grade_b0_vars) rev-spares
 grade-b0-synth: grade-sources
 	$(MAKE) $(grade_b0_vars) rev-synth
 grade-b0-final: grade-final

@@ -253,6 +253,22 @@ foreach register $version_registers {
   attach $term $net
 }
 
+# hold cells ahead of the version registers
+# The copied logic is shorter than what it replaced, and these paths would
+# otherwise set the block's smallest hold margin at SS.
+set hold_cells_added {}
+foreach register $version_registers {
+  set term [pin_of [dict get $db_registers $register] D]
+  regexp {\[([0-9]+)\]} $register -> bit
+  set cell [new_cell HB1xp67_ASAP7_75t_L "b0_version_hold_$bit"]
+  lappend cone_cells $cell
+  lappend hold_cells_added $cell
+  set net [$term getNet]
+  attach [pin_of $cell A] $net
+  attach $term [new_net "b0_version_hold_${bit}_Y"]
+  attach [pin_of $cell Y] [$term getNet]
+}
+
 # cells left without a load
 # Such a cell is disconnected and left in place, and its inputs are checked
 # in turn.
@@ -509,7 +525,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths [llength [lsearch -all -index 0 $elements flop]]
 }
-puts "revision_b0: [dict size $groups] spare groups, [llength $version_cells] version cells, [llength $cone_cells] gates copied into the TAP, [llength $unloaded_cells] left without a load"
+puts "revision_b0: [dict size $groups] spare groups, [llength $version_cells] version cells, [expr {[llength $cone_cells] - [llength $hold_cells_added]}] gates copied into the TAP, [llength $hold_cells_added] hold cells, [llength $unloaded_cells] left without a load"
 puts "revision_b0: [llength $new_cells] cells added, $open_outputs outputs left open"
 puts "revision_b0: [llength $removed_fill] fill cells removed, $refilled placed in the gaps"
 puts "revision_b0: chain lengths $lengths"

@@ -4,8 +4,9 @@ Reads the start databases' final DEFs (release 1.2 and the 1.2 GHz grade,
 which share the floorplan) and writes one line per group: its name and the
 point in um that the layout places it at. The points are a staggered grid,
 rows 28 um apart, groups 56 um apart in a row, alternate rows shifted by
-28 um. A grid point inside a macro or its halo moves to the nearest point of
-the standard-cell area within 14 um, or is dropped. Groups are then added
+28 um. A grid point moves to the nearest point of the standard-cell area within
+14 um that holds enough fill around it in both starts for a compact group,
+or is dropped. Groups are then added
 where standard cells are still farther than the reach from every point,
 each at the point of the standard-cell area that covers most of them,
 which puts them along the band between the macro rows and along the core
@@ -22,14 +23,16 @@ import numpy as np
 
 PITCH_Y = 28.0   # um between grid rows
 PITCH_X = 56.0   # um between groups in a row
-REACH = 28.5     # um (Manhattan) from a standard cell to a grid point
+REACH = 28.0     # um (Manhattan) from a standard cell to a grid point
 SNAP = 14.0      # um that a grid point inside a macro may move
 HALO = 3.0       # um kept clear around each macro
 LATTICE = 2.0    # um between candidate points
+FILL_WINDOW = 3.0  # um each way from a point
+FILL_AREA = 8.0    # um2 of fill that a point needs in its window in each start
 
 
 def read_def(path, sizes):
-    cells, macros, die = [], [], None
+    cells, macros, die, fill = [], [], None, []
     section = None
     with open(path) as text:
         for line in text:
@@ -49,9 +52,11 @@ def read_def(path, sizes):
                 width, height = sizes[master]
                 if master.startswith('fakeram'):
                     macros.append((x, y, x + width, y + height))
-                elif not re.match(r'(FILLER|DECAP|TAPCELL)', master):
+                elif re.match(r'(FILLER|DECAP)', master):
+                    fill.append((x + width / 2, y + height / 2, width * height))
+                elif not re.match(r'TAPCELL', master):
                     cells.append((x + width / 2, y + height / 2))
-    return np.array(cells), macros, die
+    return np.array(cells), macros, die, np.array(fill)
 
 
 def lef_sizes(paths):
@@ -88,10 +93,11 @@ def main():
     sizes = lef_sizes([platform + name for name in (
         'asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_SL_1x_220121a.lef',
         'fakeram7_64x256.lef', 'fakeram7_128x64.lef', 'fakeram_256x64.lef')])
-    all_cells, macros, die = [], None, None
+    all_cells, macros, die, fills = [], None, None, []
     for path in defs:
-        cells, macros, die = read_def(path, sizes)
+        cells, macros, die, fill = read_def(path, sizes)
         all_cells.append(cells)
+        fills.append(fill)
     # cells are counted once per 0.5 um bin, as nearby cells share a verdict
     cells = np.unique(np.round(np.vstack(all_cells) * 2) / 2, axis=0)
     core = (2.16, 2.16, die[2] - 2.16, die[3] - 2.16)
@@ -104,6 +110,19 @@ def main():
 
     lattice = np.array([(x, y) for x in np.arange(core[0] + 2, core[2] - 2, LATTICE)
                         for y in np.arange(core[1] + 1, core[3] - 1, LATTICE) if free(x, y)])
+
+    # a group stays compact only where its start databases hold enough fill
+    # around the point: each keeps FILL_AREA of fill within FILL_WINDOW
+    room = np.ones(len(lattice), dtype=bool)
+    for fill in fills:
+        area = np.zeros(len(lattice))
+        for start in range(0, len(fill), 4096):
+            block = fill[start:start + 4096]
+            near = ((np.abs(lattice[:, None, 0] - block[None, :, 0]) <= FILL_WINDOW)
+                    & (np.abs(lattice[:, None, 1] - block[None, :, 1]) <= FILL_WINDOW))
+            area += (near * block[None, :, 2]).sum(axis=1)
+        room &= area >= FILL_AREA
+    lattice = lattice[room]
 
     def layout(x0, y0):
         points = []

@@ -104,7 +104,8 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 43 spare groups of 25 cells, 8 version cells and the TAP's copied gates
+# 42 spare groups of 25 cells, 8 version cells, the TAP's copied gates and
+# their hold cells
 [[goal]]
 figure = "cells_added"
 max = 1200
