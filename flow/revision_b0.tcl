@@ -269,64 +269,20 @@ foreach register $version_registers {
   attach [pin_of $cell Y] [$term getNet]
 }
 
-# cells left without a load
-# Such a cell is disconnected and left in place, and its inputs are checked
-# in turn.
-proc unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      return 0
-    }
-  }
-  return [expr {[llength [$net getBTerms]] == 0}]
-}
-set new_names [dict create]
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
+# gates left without a load
+# They stay in place and connected on their inputs, so that no net is left
+# undriven; only their outputs have lost their loads.
 set unloaded_cells {}
-set pending [lmap net $old_inputs {$net getName}]
-while {[llength $pending]} {
-  set pending [lassign $pending name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || ![unloaded $net]} {
-    continue
-  }
-  lassign [net_driver $net] kind driver
-  if {$kind ne "pin"} {
-    continue
-  }
-  set cell [$driver getInst]
-  if {[dict exists $new_names [$cell getName]] || [pin_of $cell CLK] ne ""} {
-    continue
-  }
-  set live 0
-  foreach iterm [$cell getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && ![unloaded [$iterm getNet]]} {
-      set live 1
-    }
-  }
-  if {$live} {
-    continue
-  }
-  lappend unloaded_cells $cell
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    touch $net
-    $iterm disconnect
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      dict unset changed_nets [$net getName]
-      odb::dbNet_destroy $net
-    } else {
-      lappend pending [$net getName]
+foreach net $old_inputs {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "pin"} {
+      lappend unloaded_cells [$driver getInst]
     }
   }
 }
 foreach cell $unloaded_cells {
-  puts "revision_b0: unloaded and disconnected [plain [$cell getName]] ([[$cell getMaster] getName])"
+  puts "revision_b0: [plain [$cell getName]] ([[$cell getMaster] getName]) now drives nothing"
 }
 
 # 3. placement
@@ -525,7 +481,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths [llength [lsearch -all -index 0 $elements flop]]
 }
-puts "revision_b0: [dict size $groups] spare groups, [llength $version_cells] version cells, [expr {[llength $cone_cells] - [llength $hold_cells_added]}] gates copied into the TAP, [llength $hold_cells_added] hold cells, [llength $unloaded_cells] left without a load"
+puts "revision_b0: [dict size $groups] spare groups, [llength $version_cells] version cells, [expr {[llength $cone_cells] - [llength $hold_cells_added]}] gates copied into the TAP, [llength $hold_cells_added] hold cells, [llength $unloaded_cells] old gates left without a load"
 puts "revision_b0: [llength $new_cells] cells added, $open_outputs outputs left open"
 puts "revision_b0: [llength $removed_fill] fill cells removed, $refilled placed in the gaps"
 puts "revision_b0: chain lengths $lengths"

@@ -54,6 +54,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the shifted bit for half a cycle where a chain passes between clock branches"
 
+[[allow]]
+what = "latch"
+names = ["spare_*.u_lockup"]
+reason = "each spare group holds one lockup latch for a later metal fix that stitches a flop onto a chain across a clock branch; its inputs are tied low and its output is open"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
