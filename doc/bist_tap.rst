@@ -19,7 +19,7 @@ The instruction register captures 0101. Test-Logic-Reset selects IDCODE.
 code    instruction   length  data register
 ======  ============  ======  ====================================================
 0001    IDCODE        32      captures 0x24D45001 in release 1.2 and
-                              0x14D45001 in release 1.1
+                              revision B0, 0x14D45001 in release 1.1
 1000    MBIST_CTRL    1       captures the request, and an update of 1 requests
                               BIST, of 0 withdraws the request
 1001    MBIST_STATUS  28      captures the BIST status, an update has no effect
@@ -36,6 +36,32 @@ Both grades of release 1.2's function, the 1.06 GHz block and the 1.2 GHz
 grade, report IDCODE 0x24D45001. The block's IDCODE names its function and
 registers, which the grade keeps. The grade of the part is named by the
 SoC's own IDCODE.
+
+Version field
+-------------
+
+From revision B0 on, the version field is read from four pairs of tie
+cells in the TAP, one pair for each bit, which a change in the metal
+layers alone can set. Bits 27:0 stay constants of the RTL. Each pair is a
+tie-low and a tie-high cell side by side, and the bit's net is on one of
+them:
+
+=====  =======================  ==============================================  ========
+bit    instance                 cells                                           B0 value
+=====  =======================  ==============================================  ========
+28     ``u_tap.u_version_28``   ``u_low`` (TIELOx1), ``u_high`` (TIEHIx1)       0
+29     ``u_tap.u_version_29``   as bit 28                                       1
+30     ``u_tap.u_version_30``   as bit 28                                       0
+31     ``u_tap.u_version_31``   as bit 28                                       0
+=====  =======================  ==============================================  ========
+
+Revision B0 reads 2, release 1.2's value, in both grades, because its
+function is release 1.2's. A metal-only revision of B0 (B1) changes the
+value by moving a bit's net from one cell of its pair to the other, with no
+change in the base layers. Moving bit 28 to its tie-high cell, for
+example, gives the version 3 and the IDCODE 0x34D45001. The field is
+captured with the rest of the IDCODE and leaves ``tdo`` last, after bits
+27:0.
 
 MBIST_STATUS
 ------------

@@ -8,10 +8,13 @@ requirements, the plan with its clock gating section and the release 1.0
 specification, RTL and flow. The iteration limit of release 1.2, made as
 a functional ECO, was reviewed from the requirements, the plan with its
 section on the ECO and parts of the release 1.1 specification, RTL,
-tests, flow and sign-off documentation. Each row gives the failing case,
-its severity, the fix taken (or the reason for none) and the test or run
-that covers it. Bench runs are named by their plusargs. A cover marked planned
-does not exist yet.
+tests, flow and sign-off documentation. The spare cells and version field
+of revision B0 were reviewed from the requirements and the plan, with the
+spare budget recomputed on the outline. The faults found while the
+revision was built and run follow in a table of their own. Each row gives
+the failing case, its severity, the fix taken (or the reason for none)
+and the test or run that covers it. Bench runs are named by their
+plusargs. A cover marked planned does not exist yet.
 
 First review
 ------------
@@ -308,3 +311,129 @@ Iteration limit ECO review
      - the rtl, equiv and bench items of ``invermere_me_eco``, and a proof
        of the ECO's final netlist against the patched RTL (``eco-equiv``,
        which also requires it to differ from release 1.1's RTL)
+
+Revision B0 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - A square grid of groups misses the distance or the area. A group of
+       drive-1 cells is 2.83 um2 without its latch, so 48 groups take
+       136 um2 and the grade reaches 52.97%. With rows 28 um apart, a fill
+       port register at (0.5, 49) um is 34.5 um from the group at
+       (14, 70) um, and more rows along the band between the macro rows
+       take the grade to 53.01%.
+     - medium
+     - A staggered grid (rows 28 um apart, groups 56 um apart in a row,
+       alternate rows shifted by 28 um) with points added where cells are
+       still out of reach, 42 groups in all. The group is counted at its
+       true size with the latch of R29, 11.286 um of row and 3.047 um2.
+     - the spare check's reach on both final databases (runs ``b0_main``
+       and ``grade_b0_main``); utilization by the final floorplan check
+       (``b0-checks``, ``grade-b0-checks``)
+   * - R29
+     - A metal-only fix that adds flops cannot keep the scan rules.
+       Release 1.2's change made on B0 would put three flops in one gated
+       bank's chain, 868 flops against 865. Moving flops at chain ends
+       onto the short chains crosses clock branches and needs lockup
+       latches, which a metal-only change cannot add, and a latch made of
+       spare NAND2 gates is a combinational loop. A trial of the version
+       bit alone would pass and hide this.
+     - high
+     - Each group holds one lockup latch of the chains' type. The
+       metal-only trial stitches a spare flop onto the shortest chain
+       through it, clocked from the nearest ``clk`` branch.
+     - the metal-only trial (``b0-metal-trial``,
+       ``grade-b0-metal-trial``), whose figures are in the run record of
+       release 1.4
+
+Revision B0 layout
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The repair stage tried a hold cell on the new TAP paths at its 8 ps
+       margin, found no room and, giving the repair up, took the detailed
+       wires off a net of the revision (GRT-1347, run ``b0_first``).
+       Release 1.2's repair stage routes again only the nets of cells that
+       it added or resized, so that net would have stayed open.
+     - high
+     - The revision's repair stage (``flow/revision_repair.tcl``) routes
+       again every net of the revision that repair left without wires,
+       with a global route checked for overflow and a detailed route
+       checked for violations.
+     - the repair stage's count of such nets (0 in runs ``b0_main`` and
+       ``grade_b0_main``, where repair adds no cell) and the new-path
+       timing of the final stage (``eco_final``)
+   * - F2
+     - The grade's hold buffers abut their neighbours. A placement check
+       made with the legalizer's padding still set reports them, although
+       no cell of the start moved.
+     - low
+     - The revision's cells are legalized with the padding, and placement
+       is checked after the padding is cleared.
+     - the placement checks of the revision's first stage and of the final
+       stage, in runs ``b0_main`` and ``grade_b0_main``
+   * - F3
+     - The copied TAP logic is shorter than the logic it replaced, so the
+       version registers' hold paths lost margin. At SS they held
+       +19.3 ps against the start's +22.7 ps, and +13.6 ps against
+       +18.2 ps in the grade (runs ``b0_first`` and ``grade_b0_first``),
+       more than the 2 ps allowed.
+     - medium
+     - A hold cell (HB1xp67) ahead of the D pin of each of
+       ``u_tap.dr_shift[31:28]``. The new paths hold +41.9 ps at SS and
+       +19.2 ps at FF (run ``b0_main``), and +41.4 ps and +20.9 ps in the
+       grade (run ``grade_b0_main``).
+     - new-path timing of the final stage in every mode and corner, and
+       sign-off of ``invermere_me_b0`` and ``invermere_me_1200_b0``, whose
+       figures are in the run record of release 1.4
+   * - F4
+     - Synthesis writes each open output of a spare cell onto a net of its
+       own, so no output is left without a net. A check that an output has
+       no net, or a metal change that expects to create one, fails on
+       every spare and on the version cell that does not drive its bit.
+     - low
+     - The revision's first stage keeps these nets, named after the cell
+       and pin. The spare check counts an output as open when it is the
+       only pin of its net, and the metal-only trial adds its loads to the
+       output's own net.
+     - spare check (``outputs_open`` passed in runs ``b0_main`` and
+       ``grade_b0_main``); metal-only trial (``b0-metal-trial``)
+   * - F5
+     - Grid points taken on free area alone can stand in crowded rows,
+       where a group spreads far from its point. The mean of the cells of
+       ``spare_g24`` stood 7 um from its point (run ``b0_first``), and the
+       grade's largest distance was 30.38 um against 30 um (run
+       ``grade_b0_first``). A reach of 28.0 um alone did not bring it
+       within the limit.
+     - medium
+     - A point must be 3 um clear of every macro and hold at least 8 um2
+       of fill within 3 um each way in both start databases, with a reach
+       of 28.0 um. The grid has 42 groups.
+     - the spare check's reach on both final databases: 29.30 um (run
+       ``b0_main``) and 28.21 um (run ``grade_b0_main``)
+   * - F6
+     - The first stage disconnected the gates that fed
+       ``u_tap.dr_shift[31:28]`` and lost their load. Their input pins
+       were then left undriven, and sign-off's structure check failed.
+     - medium
+     - The four gates that lose their load stay in place and connected on
+       their inputs, and only their outputs lose their loads.
+     - sign-off's structure check (7 of 7 in run ``b0_main``)

@@ -328,6 +328,79 @@ static drop limit of 2.4% per rail holds at the grade's busy power. Both
 grades report IDCODE 0x24D45001 (Invermere-ME BIST and TAP usage note,
 section Instructions), so the chip's own IDCODE must tell the part's grade.
 
+Revision B0
+-----------
+
+Revision B0 of each grade, ``invermere_me_b0`` at 1.06 GHz and
+``invermere_me_1200_b0`` at 1.2 GHz, adds 42 groups of spare cells and
+makes the IDCODE's version field configurable in metal, so that a later
+fix can be made in the metal layers alone. Function, ports, pins, timing
+targets and the IDCODE (0x24D45001) are those of release 1.2. ``make``
+compares each revision's LEF abstract with release 1.2's and stops on any
+difference. The other views are written from the revision's own database,
+in ``build/b0/views`` and ``build/grade_1200_b0/views``, and the chip must
+take the whole set of one revision.
+
+Spare cells
+~~~~~~~~~~~
+
+Each revision hands off a list of its spare cells, ``spare_cells.txt``
+in its views folder, written from its final database by the spare check.
+It has one line for each cell:
+
+=========  ============================================================
+column     content
+=========  ============================================================
+instance   the cell's name in the netlist and DEF (``spare_g06.u_lockup``)
+cell       the kit cell
+group      ``spare_g00`` to ``spare_g41``, or ``version`` for the eight
+           cells of the version field
+x, y       the cell's centre in um, in the block's coordinates
+=========  ============================================================
+
+A group holds 25 cells: four INVx1, four NAND2x1, four NOR2x1, two
+AOI22x1, two OAI22x1, two XOR2x1, two BUFx4, two SDFHx1 scan flops, one
+DLLx1 lockup latch, one TIELOx1 and one TIEHIx1, all at threshold L. The
+groups stand on a grid over the standard-cell area (Invermere-ME
+specification, section Release 1.4: revision B0). The largest distance
+from a standard cell to the mean position of a group's cells is 29.30 um
+at 1.06 GHz (run ``b0_main``) and 28.21 um in the grade (run
+``grade_b0_main``), within the limit of 30 um.
+
+In B0 every input of a group is on the group's own tie-low net, and every
+output is the only pin of a net of its own. The spare flops and latches
+are on no scan chain, so the chains keep 865 to 867 flops at 1.06 GHz and
+865 to 866 in the grade, with 463 lockup latches, and the scan chain
+definition names no spare cell.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix made on B0 in the metal layers is revision B1. It adds, removes and
+moves no cell, and uses the spares as follows:
+
+1. A cell is taken from the group nearest the logic that changes. Its
+   input pins move from the group's tie-low net onto the nets they need,
+   and its output net gains the loads. The tie-high cell gives a constant
+   one.
+2. A spare flop takes its clock from the nearest ``clk`` branch, which is
+   the clock net of the nearest flop of the ``clk`` tree, and its scan
+   enable from that flop.
+3. The flop joins the end of the shortest chain through its group's
+   lockup latch. The latch's data input takes the net leaving the chain's
+   last flop and its clock is that flop's clock. The spare flop's scan
+   input takes the latch's output, and the flop's output drives the net to
+   ``scan_out``. The chain grows by one flop and its inversion parity
+   changes, and B1's scan chain definition gives both.
+4. The version field changes, by moving at least one bit's net onto the
+   other cell of its pair (Invermere-ME BIST and TAP usage note, section
+   Version field). Bit 28 moved to its tie-high cell gives IDCODE
+   0x34D45001.
+
+``make signoff`` runs steps 2 to 4 on a copy of each revision's database,
+with bit 28 and one flop, as a trial that is not a release. B1's views
+replace B0's as a whole set.
+
 Rebuilding a release
 --------------------
 

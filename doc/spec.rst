@@ -1441,3 +1441,292 @@ logic power, busy and idle          none                         41.91 mW, 11.71
 abstract                            release 1.2's                equal, byte for byte
 ==================================  ===========================  ==========================
 
+Release 1.4: revision B0
+------------------------
+
+Every cell of releases 1.1 to 1.3 serves the function, so a logic fix to
+them needs cells in new sites and a full mask set. Revision B0 adds spare
+gates in groups over the standard-cell area and makes the IDCODE's version
+field a set of metal-configurable cells, so that the next fix can be made
+in the metal layers alone. Such a change to B0 is revision B1. Function,
+ports, clocks, modes, timing targets and the LEF abstract are those of
+release 1.2 and of the grade, and the IDCODE stays 0x24D45001.
+
+Each grade has its own revision, made as an ECO on that grade's routed
+database in the way release 1.2 was made on release 1.1's:
+
+=========================  ================================  ========================
+configuration              start                             build folder
+=========================  ================================  ========================
+``invermere_me_b0``        release 1.2, ``build/eco``        ``build/b0``
+``invermere_me_1200_b0``   the grade, ``build/grade_1200``   ``build/grade_1200_b0``
+=========================  ================================  ========================
+
+The revision's RTL is its start's RTL with ``b0/rtl.patch`` applied last.
+The patch adds the module ``spare_group``, instanced 42 times in
+``invermere_me`` as ``spare_g00`` to ``spare_g41``, the two version bit
+wrappers and the version cells of the TAP. The group and the wrappers
+contain kit cells alone, each marked to be kept, so synthesis keeps every
+one of them under its name.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 25 kit cells. Each is kept through synthesis and named
+``spare_gNN.u_KIND_N``:
+
+====================  =====  ==========  ============
+cell                  count  width (um)  row (um)
+====================  =====  ==========  ============
+INVx1_ASAP7_75t_L     4      0.162       0.648
+NAND2x1_ASAP7_75t_L   4      0.324       1.296
+NOR2x1_ASAP7_75t_L    4      0.324       1.296
+AOI22x1_ASAP7_75t_L   2      0.540       1.080
+OAI22x1_ASAP7_75t_L   2      0.540       1.080
+XOR2x1_ASAP7_75t_L    2      0.648       1.296
+BUFx4_ASAP7_75t_L     2      0.378       0.756
+SDFHx1_ASAP7_75t_L    2      1.350       2.700
+DLLx1_ASAP7_75t_L     1      0.810       0.810
+TIELOx1_ASAP7_75t_L   1      0.162       0.162
+TIEHIx1_ASAP7_75t_L   1      0.162       0.162
+group                 25                 11.286
+====================  =====  ==========  ============
+
+The widths are those of the kit's LEF. At the row height of 0.27 um a
+group takes 11.286 um of row and 3.047 um2, and the 42 groups take
+127.97 um2 in 1,050 cells. The gates have drive 1, the smallest that
+synthesis may use, and the buffers drive 4. Every cell is of the block's
+main threshold (L), so a fix that uses them does not raise the SLVT share.
+The flops are the block's scan flop and the latch is the chains' lockup
+latch. The latch is there because a fix that adds a flop must stitch it
+into a chain, usually across a clock branch, and a metal-only change
+cannot add a latch.
+
+Every input of a group, the clocks, scan enables, scan inputs and data
+inputs of the flops and the latch included, is on the group's tie-low net,
+which reaches no cell outside the group. Every output is open. Synthesis
+writes each open output onto a net of its own, and the layout keeps these
+nets, so each output is the only pin of its net. The tie-high cell gives a
+fix a constant one. The spare flops and latches are on no scan chain, and
+the chains keep their lengths and 463 lockup latches.
+
+Grid
+~~~~
+
+``flow/spare_grid.py`` reads the final DEFs of both starts, which share the
+floorplan, and writes one point for each group to
+``b0/spare_groups.txt``. The points form a staggered grid: rows 28 um
+apart, points 56 um apart in a row, and alternate rows shifted by 28 um.
+Every point of the plane is then within 28 um (Manhattan) of a grid point,
+with one point to 1,568 um2, so the core's 53,504 um2 holds about 34 grid
+points.
+
+Points are taken from a lattice of candidates 2 um apart. A candidate is
+3 um clear of every macro and has at least 8 um2 of fill within 3 um each
+way in both start databases, so that a group placed there stays close
+around it. A grid point moves to the nearest candidate within 14 um, or is
+dropped. Points are then added where standard cells are still more than
+the reach of 28.0 um from every point, each at the candidate that covers
+the most of them. Last, a point whose cells all lie within reach of other
+points is dropped, the last added first. Each origin on a 7 um lattice
+within one grid period is tried and the one that gives the fewest groups
+is kept. The committed points have the origin (0, 7) um and keep 35 grid
+points, for 42 groups in all, numbered row by row from the south-west.
+
+The generator's reach is measured to the point, and the spare check's
+limit of 30 um to the mean of the group's placed cells (section Checks).
+The 2 um between the two allows for the spread of a group around its
+point, which the fill rule keeps small. Points on free area alone, with a
+reach of 28.5 um, gave 43 groups and a largest distance of 30.38 um in the
+grade (run ``grade_b0_first``).
+
+Placement
+~~~~~~~~~
+
+The first stage of the revision, ``flow/revision_b0.tcl``, runs on the
+start's final database:
+
+1. Every cell that the revision's netlist names ``spare_*`` or
+   ``u_tap.u_version_*`` is created with its name and connections. Each
+   open output gets a net of its own, named after its cell and pin.
+2. The next-state logic of ``u_tap.dr_shift[31:28]``, which now reads the
+   version cells, is copied gate by gate from the revision's netlist. The
+   copies are named ``b0_version_N``. A hold cell (HB1xp67,
+   ``b0_version_hold_28`` to ``b0_version_hold_31``) is inserted ahead of
+   each register's D pin (section Budgets).
+3. The four gates that fed those registers before (NOR2, OA21, NOR2 and
+   AND2) stay in place and connected on their inputs, and only their
+   outputs lose their loads. Disconnecting them would leave input pins
+   undriven.
+4. Each group's cells, the widest first, take the run of fill nearest the
+   group's grid point. The version cells go beside the four registers
+   whose capture they feed, and each copied gate and hold cell to the
+   middle of the cells it connects. A new cell takes only sites that held
+   fill, with room on each side for the legalizer's padding. Only the fill
+   under and beside new cells is removed.
+5. Every other cell is locked while the new cells are legalized, and the
+   stage stops if legalization moves one. Placement is then checked
+   without the padding, and the gaps are filled again.
+6. Every net whose pins changed loses its wires and is routed again from
+   an incremental global route, which stops on any overflow.
+
+No cell of the start moves and none is removed but fill. The stage saves
+its database under the name of release 1.2's first ECO stage, so that
+release 1.2's routing and final stages run on it unchanged. The repair
+stage, ``flow/revision_repair.tcl``, is release 1.2's with every cell and
+net that the revision left as it was held, and it routes again any net of
+the revision that repair left without wires.
+
+Version field
+~~~~~~~~~~~~~
+
+IDCODE bits 31:28 are read from four instances in the TAP,
+``u_tap.u_version_28`` to ``u_tap.u_version_31``, one for each bit. Each
+is a ``version_bit_low`` or a ``version_bit_high``. Both wrappers contain
+the same two cells under the same names, a TIELOx1 (``u_low``) and a
+TIEHIx1 (``u_high``) side by side, and differ only in which of them
+drives the bit. The capture of IDCODE loads ``{version, IDCODE_BASE}``,
+where ``IDCODE_BASE`` is 0x4D45001.
+
+Revision B0 keeps the value 2, release 1.2's, because its function is
+release 1.2's. Bit 29 is on its tie-high cell and bits 28, 30 and 31 on
+their tie-low cells. A metal revision sets a bit by moving the bit's net
+from one cell of the pair to the other. Its RTL changes that instance's
+wrapper, which keeps both cells and their names, so only the two cells'
+output pins change nets. Bit 28 moved to its tie-high cell gives the
+value 3 (IDCODE 0x34D45001). The TAP's use of the field is described in
+the Invermere-ME BIST and TAP usage note, section Version field.
+
+Budgets
+~~~~~~~
+
+The added area is derived from the LEF widths:
+
+=============================  ===================  ===================
+cells                          1.06 GHz (um2)       grade (um2)
+=============================  ===================  ===================
+42 spare groups                127.97               127.97
+8 version cells                0.35                 0.35
+TAP gates copied               1.39 (18 gates)      1.30 (17 gates)
+4 hold cells                   0.23                 0.23
+in all                         129.95               129.86
+=============================  ===================  ===================
+
+The totals equal the legalizer's area of the new cells in runs ``b0_main``
+and ``grade_b0_main``. Over the core of 53,504 um2 this is 0.24%, so
+utilization rises from 52.53% (run ``release_1_2``) to 52.77% at 1.06 GHz
+and from 52.72% (run ``release_1_3``) to 52.96% in the grade. The limit is
+53%, which leaves about 21 um2 in the grade.
+
+Every mode must keep setup and hold at SS and FF with at least its
+start's margin less 2 ps, and any larger loss must be explained from its
+paths. The spares load no functional net and a tie cell has no timing arc,
+so the paths that change are those through the TAP's new capture logic,
+which runs on ``tck``. The copied logic is shorter than the logic it
+replaces, and without hold cells the new paths held +19.3 ps at SS
+against the start's worst of +22.7 ps (runs ``b0_first`` and
+``release_1_2``). With a hold cell
+ahead of each register, the router's timer on the final extraction gives
+the same worst slacks in every mode:
+
+==========  ==========  ==========  =============  ======================
+revision    hold, SS    hold, FF    setup, SS      run
+==========  ==========  ==========  =============  ======================
+1.06 GHz    +41.9 ps    +19.2 ps    +11,813.5 ps   ``b0_main``
+grade       +41.4 ps    +20.9 ps    +11,798.4 ps   ``grade_b0_main``
+==========  ==========  ==========  =============  ======================
+
+Setup is taken against the 20 ns ``tck`` period. At both corners the new
+paths hold more than the start's worst (+8.1 ps and +7.7 ps at FF, runs
+``release_1_2`` and ``release_1_3``), so they set no margin of the
+revision. Sign-off's slack figures of both
+revisions are in the run record of release 1.4.
+
+The spares add leakage alone, and the static IR drop is measured again by
+sign-off at the revision's power.
+
+Checks
+~~~~~~
+
+==============================  ===============================================
+check                           what it holds
+==============================  ===============================================
+spare check                     on each final database: every group has the
+(``flow/check_spares.tcl``)     cells of the table above, every input on its
+                                group's tie-low net alone, no output with a
+                                load, every spare cell placed, the largest
+                                Manhattan distance from a standard cell's
+                                centre to the mean of a group's cell centres
+                                within 30 um, no spare flop or latch on a
+                                chain, and a version value of 2. It writes the
+                                spare cell list of the hand-off.
+floorplan check, final stage    utilization within 53%
+final stage (``eco_final``)     cells added by kind, fill removed and placed,
+                                chain lengths and lockups, global route
+                                overflow, routing violations, and setup and
+                                hold of the new paths in every mode and corner
+sign-off, frozen table          ports, pins, pin order, outline and placement
+                                of the start's final DEF, no cell moved, no
+                                cell removed, at most 1,200 cells added
+sign-off, structure             each group's lockup latch
+                                (``spare_*.u_lockup``) is listed as an allowed
+                                latch with its reason
+equivalence                     the final netlist against the revision's RTL
+abstract                        each revision's LEF equals release 1.2's, byte
+                                for byte
+project checks                  views, scan shift, BIST, the four-state reset
+                                run with IDCODE 0x24D45001, figures, LEF,
+                                gating and power, as for the start
+metal-only trial                on a copy of each final database: version bit
+                                28 moved to its tie-high cell and one spare
+                                flop stitched onto the shortest chain through
+                                its group's lockup latch. The copy must pass
+                                sign-off's frozen check with the base layers
+                                kept, shift through every chain, read IDCODE
+                                0x34D45001 after reset, and fail the spare
+                                check. The copy is not a release.
+==============================  ===============================================
+
+The make targets are ``b0-checks``, ``b0-metal-trial``,
+``grade-b0-checks``, ``grade-b0-metal-trial`` and ``b0-lef``, and ``make
+signoff`` runs them all with the sign-off of both revisions.
+
+Before layout, sign-off ran on the synthesized netlists of the first
+grid's 43 groups (run ``b0_trial``). Its only finding on the spare and
+version cells was the spare lockup latches, now listed as above. The
+equiv, rtl, bench, gatesim and mutants checks passed (mutants 28 of 30,
+and 20 of 20 in the control logic, none in the spare or version wrappers).
+The scan port items of the structure check and 630 shift-mode crossings
+failed only because a synthesized netlist has no chains.
+
+Figures
+~~~~~~~
+
+Runs ``b0_main`` and ``grade_b0_main``, at commit 9ea26c4, through the
+final stage and the spare check:
+
+==================================  =========================  =========================
+figure                              1.06 GHz (``b0_main``)     grade (``grade_b0_main``)
+==================================  =========================  =========================
+cells added                         1,080 (1,050 spare,        1,079 (1,050 spare,
+                                    8 version, 18 TAP gates,   8 version, 17 TAP gates,
+                                    4 hold cells)              4 hold cells)
+TAP gates left without a load       4                          4
+fill removed, placed in the gaps    1,394, 2,475               1,343, 2,344
+nets routed again                   1,096                      1,095
+cells added by repair               0                          0
+global route overflow               0                          0
+routing violations                  0                          0
+scan chains                         865 to 867, 463 lockups,   865 to 866, 463 lockups,
+                                    none added                 none added
+largest distance to a group         29.30 um (``spare_g22``,   28.21 um (``spare_g13``,
+                                    its farthest cell          its farthest cell
+                                    31.91 um)                  30.13 um)
+version field                       2                          2
+new paths, hold at SS and FF        +41.9 ps, +19.2 ps         +41.4 ps, +20.9 ps
+==================================  =========================  =========================
+
+Every verdict of the spare check passed in both runs. On the 1.06 GHz
+revision sign-off's frozen check passed 5 of 5 items and its structure
+check 7 of 7 (run ``b0_main``). The final floorplan check did not run in
+these runs, so utilization is given from the cell areas (section Budgets).

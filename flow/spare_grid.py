@@ -4,14 +4,15 @@ Reads the start databases' final DEFs (release 1.2 and the 1.2 GHz grade,
 which share the floorplan) and writes one line per group: its name and the
 point in um that the layout places it at. The points are a staggered grid,
 rows 28 um apart, groups 56 um apart in a row, alternate rows shifted by
-28 um. A grid point moves to the nearest point of the standard-cell area within
-14 um that holds enough fill around it in both starts for a compact group,
-or is dropped. Groups are then added
-where standard cells are still farther than the reach from every point,
-each at the point of the standard-cell area that covers most of them,
-which puts them along the band between the macro rows and along the core
-edges east of the macros. Last, a point whose cells all lie within the reach
-of others is dropped, from the last added on. The grid's origin is the one
+28 um. Candidate points lie on a 2 um lattice, 3 um clear of every macro,
+and hold at least 8 um2 of fill within 3 um each way in both starts, so
+that a group placed there stays compact. A grid point moves to the nearest
+candidate within 14 um, or is dropped. Groups are then added at the
+candidate that covers most of the standard cells still farther than the
+reach from every point, which puts them along the band between the macro
+rows and along the core edges east of the macros. Last, a point whose cells
+all lie within the reach of others is dropped, from the last added on. The
+grid's origin is the one
 of a few trial origins that gives the fewest groups.
 
 Usage: python3 flow/spare_grid.py OUT START.def [START.def ...]
