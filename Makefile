@@ -797,7 +797,7 @@ $(rev_flow)/final.def $(rev_flow)/final.v: $(rev_flow)/final.odb ;
 rev-sources: $(rev_dir)/sources
 rev-synth: $(rev_netlist)
 rev-final: $(rev_dir)/sources $(rev_flow)/final.odb
-	$(MAKE) $(rev_check_vars) $(check_flow)/invermere_me.gds $(check_flow)/scan_chains.txt
+	$(MAKE) $(rev_check_vars) $(rev_flow)/invermere_me.gds $(rev_flow)/scan_chains.txt
 
 # the revision's checks, on its final database at its own clock
 rev_check_vars = check_flow=$(rev_flow) views_dir=$(rev_dir)/views checks_dir=$(rev_dir)/checks \

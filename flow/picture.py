@@ -74,6 +74,7 @@ columns = die.width() // tile + 1
 occupied = set()
 tile_registers = {}
 macros = []
+spares = {}
 for instance in top.each_inst():
     name = instance.property("name")
     if name is None:
@@ -84,6 +85,9 @@ for instance in top.each_inst():
         continue
     if instance.cell.name.startswith(physical_cells):
         continue
+    group = re.match(r"(spare_g\d+)\.", name)
+    if group:
+        spares[group.group(1)] = spares.get(group.group(1), db.Box()) + box
     index = (box.center().y // tile) * columns + box.center().x // tile
     occupied.add(index)
     unit = unit_of(name)
@@ -113,6 +117,7 @@ band_layer = layer("#6f8fbf", 5)
 macro_layer = layer("#eeeeee", 0, "#404040", 2)
 outline_layer = layer("#000000", 1, "#000000", 2)
 core_layer = layer("#000000", 1, "#808080", 1)
+spare_layer = layer("#000000", 0, "#000000", 1)
 # The view marks each text origin in the frame colour, so that is white.
 text_layer = layer("#202020", 0, "#ffffff")
 
@@ -133,6 +138,15 @@ for info in block.layer_infos():
     elif info.name == "M7.BLK":
         canvas.shapes(band_layer).insert(top.shapes(source))
 
+# spare groups, drawn at least 3 um across
+least = int(1.5 / picture.dbu)
+for box in spares.values():
+    centre = box.center()
+    half_x = max(box.width() // 2, least)
+    half_y = max(box.height() // 2, least)
+    canvas.shapes(spare_layer).insert(db.Box(centre.x - half_x, centre.y - half_y,
+                                             centre.x + half_x, centre.y + half_y))
+
 canvas.shapes(outline_layer).insert(die)
 canvas.shapes(core_layer).insert(core)
 
@@ -149,6 +163,8 @@ for name, box in macros:
 entries = [(prefix, unit_layers[prefix]) for prefix, _ in units]
 entries += [("other logic", other_layer), ("macro", macro_layer),
             ("M7 band", band_layer), ("power mesh", mesh_layer)]
+if spares:
+    entries.append(("spare group", spare_layer))
 swatch = int(3.5 / picture.dbu)
 pitch_x = die.width() // 5
 pitch_y = int(6.0 / picture.dbu)

@@ -7,8 +7,8 @@ source $flow_dir/eco_common.tcl
 # Every cell that the revision's netlist names spare_* or u_tap.u_version_*
 # is created with its name and connections. The TAP registers whose next
 # state reads the version field take their new input logic from that
-# netlist, copied gate by gate, and the gates that fed them before are
-# disconnected and left in place. New cells stand only where fill stood. The
+# netlist, copied gate by gate, and the gates that fed them before stay
+# where they are. New cells stand only where fill stood. The
 # stage saves its database under the first ECO stage's name, so that release
 # 1.2's routing, repair and final stages run on it unchanged.
 
