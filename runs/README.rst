@@ -324,6 +324,56 @@ of each run that decided something is beside this table.
      - 1 edge (listed)
      - 0
      - 52.7%
+   * - `b0_first`_
+     - revision B0 of release 1.2, 43 groups, 1,101 cells added
+     - 276 x 193.86
+     - ECO stages; extraction stopped on an unwired net
+     - +11,840.2 (new paths only)
+     - 0
+     - +7.7 (new paths only)
+     - 0
+     - 0
+     - 52.78%
+   * - `grade_b0_first`_
+     - revision B0 of the grade, 43 groups, 1,100 cells added
+     - 276 x 193.86
+     - ECO stages; spare check failed (30.38 um)
+     - +11,831.1 (new paths only)
+     - 0
+     - +6.3 (new paths only)
+     - 0
+     - 0
+     - 52.97%
+   * - `b0_main`_
+     - revision B0 of release 1.2, 42 groups, 1,080 cells added
+     - 276 x 193.86
+     - ECO stages, GDS, views, project checks
+     - +11,813.5 (new paths only)
+     - 0
+     - +19.2 (new paths only)
+     - 0
+     - 0
+     - 52.78%
+   * - `grade_b0_main`_
+     - revision B0 of the grade, 42 groups, 1,079 cells added
+     - 276 x 193.86
+     - ECO stages, GDS, views, project checks
+     - +11,798.4 (new paths only)
+     - 0
+     - +20.9 (new paths only)
+     - 0
+     - 0
+     - 52.96%
+   * - `release_1_4_first`_
+     - all five configurations
+     - 276 x 193.86
+     - all five final databases; stopped at the revisions' GDS
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
@@ -355,6 +405,11 @@ of each run that decided something is beside this table.
 .. _grade_density60: release_1_3.rst
 .. _release_1_3_first: release_1_3.rst
 .. _release_1_3: release_1_3.rst
+.. _b0_first: release_1_4.rst
+.. _grade_b0_first: release_1_4.rst
+.. _b0_main: release_1_4.rst
+.. _grade_b0_main: release_1_4.rst
+.. _release_1_4_first: release_1_4.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
@@ -389,3 +444,10 @@ The runs of the 1.2 GHz grade (release 1.3) are recorded in
 ``release_1_3.rst``. Their setup and hold are on global route
 parasitics where the row says so, and otherwise on the router's own
 extraction of the final database at SS (hold the worse of SS and FF).
+
+The runs of revision B0 (release 1.4) are recorded in
+``release_1_4.rst``. Their rows give the final stage's timing of the
+paths through the new cells alone, on the router's extraction; sign-off's
+figures for the whole block, and the record runs ``b0_record`` and
+``grade_b0_record`` that wrote the revisions' rows of ``signoff.csv``, are
+in ``release_1_4.rst``.

@@ -37,6 +37,44 @@ invermere_me_1200,setup_slack_ns,0.057389
 invermere_me_1200,synth_cells,69436
 invermere_me_1200,timed_endpoints,125071
 invermere_me_1200,wire_length_um,1.09177e+06
+invermere_me_1200_b0,bench_busy_from_ns,14176.8
+invermere_me_1200_b0,bench_busy_to_ns,14335.9
+invermere_me_1200_b0,bench_jobs_per_us,0.8703
+invermere_me_1200_b0,bench_loop_cycles,14
+invermere_me_1200_b0,bench_mbist_cycles,2564
+invermere_me_1200_b0,bench_step_cycles,192
+invermere_me_1200_b0,cell_area_um2,12731.4
+invermere_me_1200_b0,core_area_um2,53504.2
+invermere_me_1200_b0,die_area_um2,55553.8
+invermere_me_1200_b0,excepted_endpoints,2274
+invermere_me_1200_b0,exceptions,16
+invermere_me_1200_b0,hold_slack_ns,0.007706
+invermere_me_1200_b0,max_delays_ns,0.833
+invermere_me_1200_b0,period_ns,0.833
+invermere_me_1200_b0,power_mw,116.962
+invermere_me_1200_b0,setup_slack_ns,0.057389
+invermere_me_1200_b0,synth_cells,70546
+invermere_me_1200_b0,timed_endpoints,125071
+invermere_me_1200_b0,wire_length_um,1.0927e+06
+invermere_me_b0,bench_busy_from_ns,15767.8
+invermere_me_b0,bench_busy_to_ns,15947.9
+invermere_me_b0,bench_jobs_per_us,0.7688
+invermere_me_b0,bench_loop_cycles,14
+invermere_me_b0,bench_mbist_cycles,2564
+invermere_me_b0,bench_step_cycles,192
+invermere_me_b0,cell_area_um2,12633.1
+invermere_me_b0,core_area_um2,53504.2
+invermere_me_b0,die_area_um2,55553.8
+invermere_me_b0,excepted_endpoints,2274
+invermere_me_b0,exceptions,16
+invermere_me_b0,hold_slack_ns,0.008132
+invermere_me_b0,max_delays_ns,0.943
+invermere_me_b0,period_ns,0.943
+invermere_me_b0,power_mw,103.372
+invermere_me_b0,setup_slack_ns,0.086657
+invermere_me_b0,synth_cells,69818
+invermere_me_b0,timed_endpoints,125055
+invermere_me_b0,wire_length_um,1.03708e+06
 invermere_me_eco,bench_busy_from_ns,15767.8
 invermere_me_eco,bench_busy_to_ns,15947.9
 invermere_me_eco,bench_jobs_per_us,0.7688

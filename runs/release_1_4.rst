@@ -1,0 +1,137 @@
+Release 1.4: revision B0 of both grades
+=======================================
+
+Revision B0 adds 42 spare groups and the IDCODE version cells to the
+signed-off routed databases of release 1.2 (``invermere_me_b0``) and of the
+1.2 GHz grade (``invermere_me_1200_b0``), as ECOs that move no start cell.
+The design is described in the specification, section Release 1.4:
+revision B0. Every figure below names its run. Runs ``b0_main`` and
+``grade_b0_main`` are the working build at commit 9ea26c4, whose final
+DEFs (MD5 9a675f72 and d48e6373) run ``release_1_4`` rebuilt
+byte-identical from a fresh clone.
+
+Trial before layout
+-------------------
+
+Run ``b0_trial`` synthesized each revision's RTL (the first grid's 43
+groups) and ran sign-off's design, structure, crossings, equiv, rtl, bench,
+gatesim and mutants checks on the synthesized netlists, each into a folder
+of its own. Sign-off reads a final netlist from a database, so each netlist
+was linked and written as one for these runs.
+
+=========  ==========================  ==========================
+check      1.06 GHz revision           grade revision
+=========  ==========================  ==========================
+design     PASS, 14 of 14              PASS, 14 of 14
+structure  FAIL, 3 of 7                FAIL, 3 of 7
+crossings  FAIL, 12 of 13              FAIL, 12 of 13
+equiv      PASS, 13,999 registers      PASS, 14,001 registers
+rtl        PASS                        PASS (2 points on random runs)
+bench      PASS, 17 of 17              PASS, 17 of 17
+gatesim    PASS, 24 of 24              PASS, 24 of 24
+mutants    PASS, 28 of 30, 20 of 20    PASS, 28 of 30, 20 of 20
+=========  ==========================  ==========================
+
+The only item on the spare or version cells was the spare latches::
+
+  fail latch: 43 latches not listed under [[allow]] what = "latch": spare_g00.u_lockup, spare_g01.u_lockup, ...
+
+They are listed under ``[[allow]]`` as ``spare_*.u_lockup`` with their
+reason, and the spares' form stayed as planned. Tied clocks gave no
+crossing item (``0 registers whose clock pin can switch and takes no clock
+of the SDC``), equiv proved the 86 spare flops with the rest, and no mutant
+fell in the spare or version wrappers. The other structure items
+(``scan_in`` unread, ``scan_out`` constant, ``scan_lockup_*`` matching
+nothing) and 630 shift-mode crossings come from a netlist without chains,
+and do not appear on the final databases.
+
+Steps
+-----
+
+Step 1, first build (runs ``b0_first`` and ``grade_b0_first``, commit 19ab0ec)
+   The first grid (points on free area, reach 28.5 um, 43 groups) and the
+   first ECO stage. Release 1.2's repair stage, at its 8 ps hold margin,
+   tried a hold cell at ``u_tap.dr_shift[31]`` (+7.7 ps at FF), found no
+   room, and left the net without wires (GRT-1347); extraction in the
+   final stage then stopped on an open net (RCX-0577). The revision's repair
+   stage (``flow/revision_repair.tcl``) routes such nets again. The grade
+   revision's largest distance from a cell to a group was 30.38 um against
+   30 um: a crowded point had spread its group up to 7 um away
+   (``spare_g24``). The copied TAP logic was shorter than the gates it
+   replaced, and the new paths held +19.3 ps at SS against the start's
+   +22.7 ps (grade +13.6 ps against +18.2 ps).
+
+Step 2, grid and hold cells (commit ff28e28)
+   A reach of 28.0 um alone gave 30.93 um. Grid points now need 8 um2 of
+   fill within 3 um in both starts, which keeps each group compact: 42
+   groups, largest distance 29.30 um and 28.21 um. A hold cell ahead of
+   each of ``u_tap.dr_shift[31:28]`` gives the new paths +41.9 ps at SS and
+   +19.2 ps at FF (grade +41.4 ps and +20.9 ps), so repair adds nothing.
+
+Step 3, structure (commit 9ea26c4)
+   The first stage disconnected the six TAP gates that lost their load,
+   and sign-off's structure check found their eleven open input pins::
+
+     fail undriven: 11 undriven nets and pins not listed under [[allow]] what = "undriven": _080372_.A, _100979_.A, ...
+
+   The gates now stay connected on their inputs, four of them lose their
+   loads, and structure passes 7 of 7.
+
+Step 4, release run (run ``release_1_4_first``, commit 9ea26c4)
+   The release run rebuilt releases 1.1, 1.2 and 1.3 byte-identical and
+   both revisions' final databases byte-identical to runs ``b0_main`` and
+   ``grade_b0_main``, then stopped in both streams: the revisions' GDS
+   rule named release 1.1's run folder, which does not exist in a fresh
+   build (the working build had it). Sign-off's record check also needs
+   rows of both revisions in ``runs/signoff.csv``, which a probe found
+   missing (``runs/signoff.csv has no row for invermere_me_b0``); runs
+   ``b0_record`` and ``grade_b0_record`` wrote them.
+
+Revisions against their starts
+------------------------------
+
+Timing, power and IR are sign-off's. The starts' figures are from runs
+``release_1_2`` and ``release_1_3``.
+
+Metal-only trial
+----------------
+
+``make b0-metal-trial`` and ``make grade-b0-metal-trial`` copy each final
+database, move version bit 28 from its tie-low to its tie-high cell, and
+stitch one spare flop onto the end of the shortest chain through its
+group's lockup latch, clocked from the nearest flop's ``clk`` branch
+(``flow/metal_trial.tcl``). No cell is added, removed or moved.
+
+=================================  ===============================  ===============================
+figure                             1.06 GHz (``b0_metal_trial``)    grade (``grade_b0_metal_trial``)
+=================================  ===============================  ===============================
+shortest chain, its last flop      0, ``u_align.line[3593]``        8, ``u_build.g_group[2].``
+                                                                    ``upper_blend_q[1][76]``
+spare flop and latch               ``spare_g06``                    ``spare_g31``
+nets routed again                  8                                8
+overflow, routing violations       0, 0                             0, 0
+chain lengths after                865 to 867                       865 to 866
+frozen, base layers kept           PASS, 5 of 5                     PASS, 5 of 5
+scan shift, 16 chains              PASS                             PASS
+IDCODE after reset                 0x34D45001                       0x34D45001
+spare check on the copy            fails, as it must                fails, as it must
+=================================  ===============================  ===============================
+
+The spare check's failures on the copy name exactly the change::
+
+  FAIL spares_off_chains: spare_g06.u_lockup on chain 0; spare_g06.u_flop_0 on chain 0
+  FAIL version_field: IDCODE bits 31:28 read 3 from the version cells (expected 2)
+
+The trial rerouted the clock leaf net that the spare flop joined, which a
+real metal fix would time again; the copy was not timed.
+
+Not checked
+-----------
+
+* The metal-only copies were not timed and not signed off beyond the
+  frozen check; they are not releases.
+* The spares' function was not simulated: their inputs are tied and no
+  test drives them.
+* Releases 1.1, 1.2 and 1.3 were rebuilt but not signed off again in the
+  release run (``signoff_earlier=1`` does that); their DEFs equal the
+  signed-off ones byte for byte.
