@@ -805,7 +805,7 @@ rev_check_vars = check_flow=$(rev_flow) views_dir=$(rev_dir)/views checks_dir=$(
   power_busy_files="$(check_cells) $(check_macros) $(rev_flow)/final.v $(rev_dir)/tb/me_job.sv \
     $(rev_dir)/tb/me_ref_model.sv $(rev_dir)/tb/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
 
-rev-checks: rev-final rev-equiv rev-spares
+rev-checks: $(check_cells) rev-final rev-equiv rev-spares
 	$(MAKE) $(rev_check_vars) $(project_checks)
 	CHECK_STAGE=final FLOW_OUT=$(abspath $(rev_flow)) \
 	  $(call route_stage,flow/check_floorplan.tcl,$(rev_flow)/check_final.log)
@@ -829,7 +829,7 @@ rev-spares: rev-final
 rev_config ?= invermere_me_b0
 rev_trial = $(rev_dir)/metal_trial
 trial_idcode := 34D45001
-rev-metal-trial: rev-final
+rev-metal-trial: $(check_cells) rev-final
 	mkdir -p $(rev_trial)
 	FLOW_OUT=$(abspath $(rev_trial)) TRIAL_START_FLOW=$(abspath $(rev_flow)) \
 	  $(call route_stage,flow/metal_trial.tcl,$(rev_trial)/metal_trial.log) > $(rev_trial)/metal_trial.out 2>&1 \
