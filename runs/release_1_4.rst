@@ -77,21 +77,113 @@ Step 3, structure (commit 9ea26c4)
    The gates now stay connected on their inputs, four of them lose their
    loads, and structure passes 7 of 7.
 
-Step 4, release run (run ``release_1_4_first``, commit 9ea26c4)
-   The release run rebuilt releases 1.1, 1.2 and 1.3 byte-identical and
-   both revisions' final databases byte-identical to runs ``b0_main`` and
-   ``grade_b0_main``, then stopped in both streams: the revisions' GDS
-   rule named release 1.1's run folder, which does not exist in a fresh
-   build (the working build had it). Sign-off's record check also needs
-   rows of both revisions in ``runs/signoff.csv``, which a probe found
-   missing (``runs/signoff.csv has no row for invermere_me_b0``); runs
-   ``b0_record`` and ``grade_b0_record`` wrote them.
+Step 4, release runs (runs ``release_1_4_first`` and ``release_1_4_second``)
+   The release run at commit 9ea26c4 rebuilt releases 1.1, 1.2 and 1.3
+   byte-identical (MD5 c4df181d, 44001993, d162ffe2) and both revisions'
+   final databases byte-identical to runs ``b0_main`` and
+   ``grade_b0_main``, then stopped in both streams: the revisions' GDS rule
+   named release 1.1's run folder, which a fresh build does not have
+   (commit ff68154 fixes it). Sign-off's record check also needs rows of
+   both revisions in ``runs/signoff.csv``, which a probe found missing
+   (``runs/signoff.csv has no row for invermere_me_b0``); runs
+   ``b0_record`` and ``grade_b0_record`` wrote them (commit 40b0393). The
+   release run at 40b0393 passed both revisions' equivalence proofs, spare
+   checks, views, scan, BIST and clock gate checks, and stopped at their
+   logic power runs, whose file list named the cell models of release
+   1.1's check folder. Only release 1.1's own checks make that file, and
+   they no longer run in ``make signoff`` (commit 55b930a).
 
 Revisions against their starts
 ------------------------------
 
-Timing, power and IR are sign-off's. The starts' figures are from runs
-``release_1_2`` and ``release_1_3``.
+Timing and power are sign-off's. The starts' figures are from runs
+``release_1_2`` and ``release_1_3``, the revisions' from their record runs
+``b0_record`` and ``grade_b0_record`` (bench, size, placement, routing,
+power, slack, sdc, constrained and exceptions, every one passing). The
+tables are written by ``flow/compare_reports.py`` from the runs'
+``report.json``. Every mode at SS and FF keeps its start's setup and hold
+within 2 ps. The largest loss is 0.7 ps of setup at FF on the 1.06 GHz
+revision, on the start's own worst path (``res_ready`` to
+``u_result.read_entry``), whose cells the revision did not touch; the
+difference was not traced further. The grade's worst hold at SS in func,
+capture and mbist was ``tdi`` to ``u_tap.dr_shift[31]`` (+20.0 ps), which
+now passes through a hold cell, so the worst there is another path at
++21.1 ps. Its shift-mode worst (``scan_in[1]`` to
+``u_align.line[3124]``) rose from +18.2 to +19.5 ps on the same path.
+
+1.06 GHz revision against release 1.2:
+
+=====================  =======  ========  =======
+figure                 start    revision  change
+=====================  =======  ========  =======
+setup func SS (ps)     86.7     86.7      +0.0
+setup func FF (ps)     281.6    281.0     -0.7
+setup shift SS (ps)    221.5    221.4     -0.0
+setup shift FF (ps)    559.7    559.7     -0.0
+setup capture SS (ps)  86.7     86.7      +0.0
+setup capture FF (ps)  281.6    281.0     -0.7
+setup mbist SS (ps)    86.7     86.7      +0.0
+setup mbist FF (ps)    281.6    281.0     -0.7
+hold func SS (ps)      22.7     22.7      +0.0
+hold func FF (ps)      8.1      8.1       +0.0
+hold shift SS (ps)     22.7     22.7      +0.0
+hold shift FF (ps)     8.1      8.1       +0.0
+hold capture SS (ps)   22.7     22.7      +0.0
+hold capture FF (ps)   8.1      8.1       +0.0
+hold mbist SS (ps)     22.7     22.7      +0.0
+hold mbist FF (ps)     8.1      8.1       +0.0
+cells placed           80764    81844     +1080
+logic cells            68745    69412     +667
+cell area (um2)        12503.1  12633.1   +130.0
+utilization (%)        52.534   52.777    +0.243
+power (mW)             103.37   103.37    +0.00
+leakage (mW)           1.773    1.774     +0.001
+jobs a microsecond     0.7688   0.7688    +0.0000
+=====================  =======  ========  =======
+
+1.2 GHz revision against the grade:
+
+=====================  =======  ========  =======
+figure                 start    revision  change
+=====================  =======  ========  =======
+setup func SS (ps)     57.4     57.4      +0.0
+setup func FF (ps)     193.1    194.5     +1.4
+setup shift SS (ps)    246.4    246.4     -0.0
+setup shift FF (ps)    505.9    505.9     -0.0
+setup capture SS (ps)  57.4     57.4      +0.0
+setup capture FF (ps)  193.1    194.5     +1.4
+setup mbist SS (ps)    57.4     57.4      +0.0
+setup mbist FF (ps)    193.1    194.5     +1.4
+hold func SS (ps)      20.0     21.1      +1.0
+hold func FF (ps)      7.7      7.7       +0.0
+hold shift SS (ps)     18.2     19.5      +1.4
+hold shift FF (ps)     7.7      7.7       +0.0
+hold capture SS (ps)   20.0     21.1      +1.0
+hold capture FF (ps)   7.7      7.7       +0.0
+hold mbist SS (ps)     20.0     21.1      +1.0
+hold mbist FF (ps)     7.7      7.7       +0.0
+cells placed           81505    82584     +1079
+logic cells            69177    70135     +958
+cell area (um2)        12601.6  12731.4   +129.9
+utilization (%)        52.718   52.961    +0.243
+power (mW)             116.96   116.96    +0.00
+leakage (mW)           1.869    1.870     +0.001
+jobs a microsecond     0.8703   0.8703    +0.0000
+=====================  =======  ========  =======
+
+Logic power from the project's checks (runs ``b0_main`` and
+``grade_b0_main``, at TT on each netlist's own activity) is 37.15 mW busy
+and 10.68 mW idle at 943 ps, and 41.91 mW and 11.71 mW at 833 ps, the
+starts' figures. The SLVT share falls from 11.91% to 11.75% and from
+21.79% to 21.50%, as the added cells are all of threshold L. The project's
+checks of both revisions passed in those runs: scan shift of 16 chains
+(865 to 867 and 865 to 866 flops, 463 lockups), BIST through the TAP in
+2,564 core cycles with and without a faulty macro, the four-state reset
+run reading 0x24D45001, the clock gate checks, the figures (``clk`` spread
+18.8 and 18.2 ps, leads 33.9 to 61.7 and 23.6 to 68.7 ps), the views and
+their check, the spare checks, and the proof of each final netlist against
+its RTL (EQUIVALENT, exit 0). Both abstracts equal release 1.2's byte for
+byte (``make b0-lef``).
 
 Metal-only trial
 ----------------
