@@ -188,7 +188,13 @@ proc database_net {net prefix} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "revision_b0: no driver of $net"
     }
-    return [$bterm getNet]
+    # an input port meets its buffer alone, so the copy reads the buffer
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [[pin_of [[lindex $loads 0] getInst] Y] getNet]
+    }
+    return $port_net
   }
   lassign [dict get $net_driver $net] driver pin
   if {[lsearch -exact $named $driver] >= 0} {
