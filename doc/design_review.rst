@@ -437,3 +437,11 @@ Revision B0 layout
      - The four gates that lose their load stay in place and connected on
        their inputs, and only their outputs lose their loads.
      - sign-off's structure check (7 of 7 in run ``b0_main``)
+   * - F7
+     - The copied TAP logic read ``tdi`` straight from its port, beside the
+       port's buffer, and sign-off's electrical check failed
+       ``port_buffers`` on the grade's revision (run ``grade_b0_rest``).
+     - medium
+     - The first stage reads an input port through the port's buffer, so
+       every input port meets its buffer alone, as in the starts.
+     - sign-off's electrical check in run ``release_1_4``

@@ -1625,22 +1625,23 @@ so the paths that change are those through the TAP's new capture logic,
 which runs on ``tck``. The copied logic is shorter than the logic it
 replaces, and without hold cells the new paths held +19.3 ps at SS
 against the start's worst of +22.7 ps (runs ``b0_first`` and
-``release_1_2``). With a hold cell
-ahead of each register, the router's timer on the final extraction gives
-the same worst slacks in every mode:
+``release_1_2``). With a hold cell ahead of each register, and ``tdi``
+read through its port buffer, the router's timer on the final extraction
+gives the same worst slacks in every mode (run ``release_1_4``, commit
+8a5f63a):
 
-==========  ==========  ==========  =============  ======================
-revision    hold, SS    hold, FF    setup, SS      run
-==========  ==========  ==========  =============  ======================
-1.06 GHz    +41.9 ps    +19.2 ps    +11,813.5 ps   ``b0_main``
-grade       +41.4 ps    +20.9 ps    +11,798.4 ps   ``grade_b0_main``
-==========  ==========  ==========  =============  ======================
+==========  ==========  ==========  =============
+revision    hold, SS    hold, FF    setup, SS
+==========  ==========  ==========  =============
+1.06 GHz    +93.4 ps    +48.9 ps    +11,747.8 ps
+grade       +48.9 ps    +25.6 ps    +11,792.9 ps
+==========  ==========  ==========  =============
 
 Setup is taken against the 20 ns ``tck`` period. At both corners the new
 paths hold more than the start's worst (+8.1 ps and +7.7 ps at FF, runs
 ``release_1_2`` and ``release_1_3``), so they set no margin of the
-revision. Sign-off's slack figures of both
-revisions are in the run record of release 1.4.
+revision. Sign-off's slack figures of both revisions, mode by mode against
+their starts, are in the run record of release 1.4.
 
 The spares add leakage alone, and the static IR drop is measured again by
 sign-off at the revision's power.
@@ -1702,17 +1703,17 @@ failed only because a synthesized netlist has no chains.
 Figures
 ~~~~~~~
 
-Runs ``b0_main`` and ``grade_b0_main``, at commit 9ea26c4, through the
-final stage and the spare check:
+Run ``release_1_4``, at commit 8a5f63a, through the final stage and the
+spare check:
 
 ==================================  =========================  =========================
-figure                              1.06 GHz (``b0_main``)     grade (``grade_b0_main``)
+figure                              1.06 GHz                   1.2 GHz
 ==================================  =========================  =========================
 cells added                         1,080 (1,050 spare,        1,079 (1,050 spare,
                                     8 version, 18 TAP gates,   8 version, 17 TAP gates,
                                     4 hold cells)              4 hold cells)
 TAP gates left without a load       4                          4
-fill removed, placed in the gaps    1,394, 2,475               1,343, 2,344
+fill removed, placed in the gaps    1,394, 2,482               1,350, 2,346
 nets routed again                   1,096                      1,095
 cells added by repair               0                          0
 global route overflow               0                          0
@@ -1723,10 +1724,8 @@ largest distance to a group         29.30 um (``spare_g22``,   28.21 um (``spare
                                     its farthest cell          its farthest cell
                                     31.91 um)                  30.13 um)
 version field                       2                          2
-new paths, hold at SS and FF        +41.9 ps, +19.2 ps         +41.4 ps, +20.9 ps
+new paths, hold at SS and FF        +93.4 ps, +48.9 ps         +48.9 ps, +25.6 ps
 ==================================  =========================  =========================
 
-Every verdict of the spare check passed in both runs. On the 1.06 GHz
-revision sign-off's frozen check passed 5 of 5 items and its structure
-check 7 of 7 (run ``b0_main``). The final floorplan check did not run in
-these runs, so utilization is given from the cell areas (section Budgets).
+Every verdict of the spare check passed on both revisions, and the final
+floorplan check gave a utilization of 52.78% and 52.96% against 53%.

@@ -374,6 +374,96 @@ of each run that decided something is beside this table.
      - -
      - -
      - -
+   * - `b0_trial`_
+     - both revisions' synthesized netlists, 43 groups
+     - 276 x 193.86
+     - sign-off before layout; structure listed the spare latches
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `b0_record`_
+     - revision B0 of release 1.2 at 9ea26c4
+     - 276 x 193.86
+     - sign-off subset with --record, all passed
+     - +86.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 52.78%
+   * - `grade_b0_record`_
+     - revision B0 of the grade at 9ea26c4
+     - 276 x 193.86
+     - sign-off subset with --record, all passed
+     - +57.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.96%
+   * - `b0_metal_trial`_
+     - copy of revision B0 of release 1.2
+     - 276 x 193.86
+     - metal-only change, frozen with base layers PASS
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - 52.78%
+   * - `grade_b0_metal_trial`_
+     - copy of revision B0 of the grade
+     - 276 x 193.86
+     - metal-only change, frozen with base layers PASS
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - 52.96%
+   * - `release_1_4_second`_
+     - all five configurations at 40b0393
+     - 276 x 193.86
+     - revisions' checks; stopped at the power runs (cell models missing)
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - `grade_b0_rest`_
+     - revision B0 of the grade at 55b930a (working build)
+     - 276 x 193.86
+     - sign-off subset; electrical failed on tdi
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - 52.96%
+   * - `release_1_4_third`_
+     - all five configurations at 55b930a
+     - 276 x 193.86
+     - revisions' checks; stopped for the tdi fix
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `release_1_4`_
+     - all five configurations at 8a5f63a, both revisions 1,080 and 1,079 cells added
+     - 276 x 193.86
+     - GDS, views, checks, sign-off of both revisions
+     - +11,747.8 (new paths only)
+     - 0
+     - +48.9 (new paths only)
+     - 0
+     - 0
+     - 52.78%, 52.96%
 
 .. _four_lanes: four_lanes.rst
 .. _three_lanes_wide: three_lanes_wide.rst
@@ -410,6 +500,15 @@ of each run that decided something is beside this table.
 .. _b0_main: release_1_4.rst
 .. _grade_b0_main: release_1_4.rst
 .. _release_1_4_first: release_1_4.rst
+.. _b0_trial: release_1_4.rst
+.. _b0_record: release_1_4.rst
+.. _grade_b0_record: release_1_4.rst
+.. _b0_metal_trial: release_1_4.rst
+.. _grade_b0_metal_trial: release_1_4.rst
+.. _release_1_4_second: release_1_4.rst
+.. _grade_b0_rest: release_1_4.rst
+.. _release_1_4_third: release_1_4.rst
+.. _release_1_4: release_1_4.rst
 
 Sign-off's own figures for the final run (setup +51.4 ps at SS, hold
 +3.1 ps at FF, 0 DRC, IR 2.30%) are in ``signoff.csv``, written by
@@ -447,7 +546,8 @@ extraction of the final database at SS (hold the worse of SS and FF).
 
 The runs of revision B0 (release 1.4) are recorded in
 ``release_1_4.rst``. Their rows give the final stage's timing of the
-paths through the new cells alone, on the router's extraction; sign-off's
+paths through the new cells alone, on the router's extraction, but for
+the record runs, whose rows give sign-off's worst setup and hold; sign-off's
 figures for the whole block, and the record runs ``b0_record`` and
 ``grade_b0_record`` that wrote the revisions' rows of ``signoff.csv``, are
 in ``release_1_4.rst``.
