@@ -8,6 +8,9 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
+1.4      8a5f63a  revision B0 of both grades: 42      ``SIGNOFF PASS`` for both
+                  spare groups and a metal-           revisions, run
+                  configurable IDCODE version field   ``release_1_4``
 1.3      32d474e  the 1.2 GHz grade, a second         ``SIGNOFF PASS`` for all
                   implementation of release 1.2 at    three configurations, run
                   833 ps                              ``release_1_3``
@@ -29,6 +32,27 @@ hold ECO, the hand-off views and their check, the project's own checks, and
 ``HOME``. Only the ``SIGNOFF PASS`` of the ``signoff`` command counts as
 signed off.
 
+Release 1.4
+-----------
+
+Release 1.4 is revision B0 of both grades, ``invermere_me_b0`` on release
+1.2's routed database and ``invermere_me_1200_b0`` on the 1.2 GHz grade's.
+Each adds 42 spare groups of 25 kit cells (inverters, NAND2, NOR2, AOI22,
+OAI22, XOR2, x4 buffers, two scan flops and a lockup latch, with tie-low
+and tie-high cells) in sites that held fill, and makes IDCODE bits 31:28 a
+pair of tie cells per bit in the TAP, so that a later fix, revision B1,
+can be made in the metal layers alone. No start cell moves, the
+function, ports, abstract and timing targets are the start's, and the
+IDCODE stays 0x24D45001. The revision's RTL is the start's with
+``b0/rtl.patch`` applied last, and its stages start from the start's
+final database. ``make signoff`` builds all five configurations and signs
+off the two revisions; releases 1.1 to 1.3 are rebuilt byte-identical and
+signed off again on request. The design, grid, budgets and checks are in
+the specification (section Release 1.4: revision B0), the spare list and
+its use in the integration notes (section Revision B0), and the steps,
+figures against the starts, metal-only trial and release run in the run
+record of release 1.4.
+
 Release 1.3
 -----------
 
@@ -41,6 +65,52 @@ byte-identical to their earlier builds. The grade's design, budgets and
 method are in the specification (section Release 1.3: the 1.2 GHz grade),
 its views in the integration notes (section The 1.2 GHz grade), and its
 closure steps, figures and release run in the run record of release 1.3.
+
+Targets of releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 column is from run ``release_1_2`` at commit d4e5312
+(configuration ``invermere_me_eco`` and the ECO's own checks); its layout
+rebuilt at release 1.3's commit is byte-identical. The grade's column is
+from run ``release_1_3`` at commit 32d474e (configuration
+``invermere_me_1200`` and the grade's own checks). Timing is sign-off's,
+with extracted parasitics and 5% OCV.
+
+==================================  =======================  =======================  ===========================
+target                              limit                    Release 1.2, 1.06 GHz    1.2 GHz grade (release 1.3)
+==================================  =======================  =======================  ===========================
+setup at SS, func, capture, mbist   943 ps (grade 833 ps)    +86.7 ps                 +57.4 ps
+setup at SS, shift                  10 ns                    +221.5 ps                +246.4 ps
+hold at SS, every mode              0 ps                     +22.7 ps                 +18.2 ps
+hold at FF, every mode              0 ps                     +8.1 ps                  +7.7 ps
+setup and hold uncertainty          28 ps, 8 ps              in every mode's SDC      in every mode's SDC
+port budgets                        fill 425, jobs 380,      sign-off sdc 44 of 44    sign-off sdc 44 of 44
+                                    results 470 ps, ring
+                                    2.0 ns, TAP, scan 40%
+SLVT share                          at most 32% of cells     11.91%                   21.8%
+utilization                         53%                      52.5%                    52.7%
+static IR drop, VDD                 2.4% [#ir13]_              2.22%                    1.76%
+static IR drop, VSS                 2.4%                     1.88%                    1.48%
+scan chain lengths, 16 chains       equal within 2 flops     865 to 867, 463 lockups  865 to 866, 463 lockups
+memory BIST through the TAP         4,000 core cycles        2,564                    2,564
+32x32 step with three lanes         192 lane cycles          192                      192
+step loop                           16 cycles                14                       14
+throughput, sustained workload      0.86 jobs/us (grade)     0.769 jobs/us            0.870 jobs/us
+``clk`` register spread, SS         25 ps                    18.8 ps                  18.2 ps
+macro clock lead, SS                30 to 70 (grade 10-85)   33.9 to 61.7 ps          23.6 to 68.7 ps [#lead13]_
+DRC, LVS, routing                   clean                    passed, LVS 7 of 7       passed, LVS 7 of 7
+abstract (LEF)                      release 1.2's            its own                  equal, byte for byte
+cells placed                        about 50,000 (estimate)  80,764                   81,505
+die                                 at most 55,554 um2       55,554 um2               55,554 um2
+==================================  =======================  =======================  ===========================
+
+.. [#slvt13] Release 1.2's share is from its figures check in run
+   ``release_1_3_first``, whose final DEF equals run ``release_1_2``'s.
+.. [#lead13] Within the grade's window of 10 to 85 ps, the bound derived
+   from the macros' slacks at 833 ps (specification, section Release 1.3:
+   the 1.2 GHz grade); release 1.1's band of 30 to 70 ps is not met.
+.. [#ir13] At the busy power over sign-off's window: 103.4 mW for release
+   1.2 and 117.0 mW for the grade.
 
 Release 1.2
 -----------
