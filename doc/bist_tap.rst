@@ -1,14 +1,17 @@
 Invermere-ME BIST and TAP usage note
 ====================================
 
-The block's TAP follows IEEE 1149.1 and controls the memory BIST and test
-mode. It has a 4-bit instruction register and no boundary register, so
-EXTEST and SAMPLE stay with the chip's own TAP. Every TAP flop is cleared
-asynchronously by ``trst_n`` and none is on a scan chain. Instruction and
-data registers shift least significant bit first. An update register loads
-on the rising ``tck`` edge on which the TAP leaves Update-DR or Update-IR,
-and ``tdo`` changes on the falling edge. Outside Shift-DR and Shift-IR
-``tdo`` is driven low, because the block has no output enable for it.
+The block's TAP controls the memory BIST and test mode. It has a 4-bit
+instruction register and no boundary register, so EXTEST and SAMPLE stay
+with the chip's own TAP. The TAP follows IEEE 1149.1 except in three
+points: ``tdo`` is driven low outside the shift states, each update
+register loads half a ``tck`` cycle late, on the rising edge that leaves
+its Update state, and the IDCODE's manufacturer field is zero. The chip's
+own TAP gives its TDO pin the inactive state and carries the
+manufacturer's code. Every TAP flop is cleared asynchronously by
+``trst_n`` and none is on a scan chain. Instruction and data registers
+shift least significant bit first, and ``tdo`` changes on the falling
+edge. The block has no output enable for ``tdo``.
 
 Instructions
 ------------
@@ -162,7 +165,9 @@ When the request arrives with the core idle, the fill and job ports are
 held not ready for two cycles. BIST starts only if the core stayed idle
 through both, which catches a beat taken in the cycle before ready fell.
 Otherwise the controller withdraws and waits, and it starts as soon as the
-core is idle again with the request still held. The tester or the top must
+core is idle again with the request still held. If a beat ends the idle
+state, the controller withdraws at once, so the ports can reopen after one
+cycle. The tester or the top must
 therefore keep ``win_valid`` and ``job_valid`` low from the request until
 the run has started, or a late beat can delay the start indefinitely. The
 simplest idle state is the one after ``rst_n``.
@@ -187,15 +192,16 @@ held in MBIST_CTRL then starts a new run once the core is idle again, so
 the request should be withdrawn first when a stopped run is not wanted.
 
 Results hold until the next start or ``rst_n``. A new run needs the
-request to be written 0 and then 1, because a finished controller waits for
-the request to fall.
+request to be written 0 and then 1, or an ``rst_n`` with the request held,
+because a finished controller waits for the request to fall.
 
 After BIST
 ----------
 
 BIST overwrites every macro, so the window, the target, the current blocks,
 the predictors, the staged results and the lambda table are lost. It also
-clears the lambda-loaded mask, and no job header is accepted until all 64
+clears the lambda-loaded mask and the job error flag, and no job header is
+accepted until all 64
 LAMBDA entries (ring addresses 0x100 to 0x13F) have been written again. A
 table partly written before BIST counts as not loaded. The window is free
 after BIST and must be filled before the first job.
@@ -219,8 +225,9 @@ Test mode
 TEST_CTRL sets test mode. It is synchronized into ``clk`` and ``clk_ring``
 by two synchronizers that have no reset and are kept off the scan chains,
 so at least three cycles of each clock must pass after the update before
-the first shift. In test mode each domain's reset comes straight from its
-pin, and each macro wrapper returns its functional write data as read
+the first shift. In test mode each domain's reset bypasses its
+synchronizer, so port registers are in reset after the first edge with
+the pin low and units after the second. Each macro wrapper returns its functional write data as read
 data, so the logic behind the macros is tested by scan. Test mode must be
 off while BIST runs, because with the bypass every read would fail.
 

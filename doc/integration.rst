@@ -111,8 +111,9 @@ Clocks and resets
 -----------------
 
 The chip supplies ``clk`` (943 ps), ``clk_ring`` (4 ns) and ``tck``
-(20 ns), mutually asynchronous, and all three must run while their resets
-are asserted. In shift the tester drives ``clk`` and ``clk_ring`` at
+(20 ns), mutually asynchronous. Each clock may run slower than its rated
+period, at any ratio to the others. ``clk`` and ``clk_ring`` must run
+while their resets are asserted. In shift the tester drives ``clk`` and ``clk_ring`` at
 100 MHz in phase. The clock pin ``clk`` is on the south edge at x = 191.7
 um, nearest the root of the block's tree. The clock chains of
 ``u_win_l0_b0`` and ``u_win_l0_b1`` start at the port beside the root
@@ -130,7 +131,8 @@ every cycle.
 ``rst_n`` and ``rst_ring_n`` are asynchronous, active low, and must be held
 for at least 8 cycles of their own clock. Each is synchronized inside the
 block, and the chip needs no synchronizer of its own for them. ``trst_n``
-clears the TAP asynchronously, but is timed against ``tck`` like TMS, so
+must be asserted at power-up, before ``rst_n`` is released, with or without
+``tck`` running. It clears the TAP asynchronously, but is timed against ``tck`` like TMS, so
 the chip must release it synchronously to ``tck`` within the TAP budget
 below. The outcome of each reset alone is given in the Invermere-ME
 interface specification, section Resets.
@@ -252,7 +254,7 @@ To use the chains:
    ``clk_ring`` for at least three cycles. Keep the TAP out of
    Test-Logic-Reset, with ``trst_n`` high and TMS low.
 
-2. In test mode each domain's reset comes straight from its pin, so hold
+2. In test mode each domain's reset bypasses its synchronizer, so hold
    ``rst_n`` and ``rst_ring_n`` high during shift and capture unless a
    pattern resets a domain on purpose.
 

@@ -78,11 +78,11 @@ beats, with ``job_last`` on the final beat. A header is accepted only when
 a window is loaded, no job flagged as that window's last has been accepted,
 all 64 lambda entries have been written since the last ``rst_n`` or BIST,
 and a job slot is free. Slots are allocated in turn as headers arrive and
-are freed when the job's result is staged. Sample beats are taken at most
-every other cycle, because each carries two 64-bit current-block words.
-The header and predictor beats take two cycles each as well, so while a
-slot is free and the refinement is not reading the parameter macro, a job
-of n beats is taken in 2n cycles and the next header can follow at once.
+are freed when the job's result is staged. The port holds up to two beats
+ahead of the intake, which takes one beat every other cycle, because each
+sample beat carries two 64-bit current-block words. While a slot is free
+and the refinement is not reading the parameter macro, a job of n beats is
+taken in at most 2n cycles and the next header can follow at once.
 
 Header beat:
 
@@ -146,10 +146,11 @@ bits      field        meaning
 36        outside      an initial vector was outside the window
 39:37                  zero
 47:40     step_cycles  longest step of the job, first lane cycle to last plus
-                       one, saturating at 255
+                       one, saturating at 255, and 0 for a job not refined
 53:48     loop_cycles  longest step loop of the job, from the step's last
                        window read to the next build's first window read,
-                       saturating at 63, and 0 for a job not refined
+                       saturating at 63, and 0 for a job with no step loop
+                       (not refined, or one iteration)
 55:54                  zero
 63:56     tail_cycles  cycles from the final step's last lane cycle to the
                        cycle in which the result is staged, saturating at 255,
@@ -176,11 +177,15 @@ bits     field   meaning
 A node forwards a write or read frame whose hop is not zero with hop less
 one, and forwards response and reserved frames unchanged. A write or read
 frame with hop zero is executed and leaves the node as a response (hop 0,
-same address). A write's response carries the written data once the write
-has taken effect, and a read's carries the register's value. A write to
-LAMBDA or CLEAR crosses into the core, and ``ring_in_ready`` stays low
-until the core has done it, which includes any wait on ``rst_n``, BIST or
-the parameter macro.
+same address). A node sends frames on in the order in which it takes
+them, each response in the place of its frame. A write's response carries
+the written data at every address, once the write has taken effect. A
+read's carries the register's value, which the read takes in the cycle in
+which its response header is taken. A write to LAMBDA or CLEAR crosses
+into the core. One more word can be taken in the cycle after the write's
+data word and is handled after the write, and ``ring_in_ready`` then stays
+low until the core has done it, which includes any wait on ``rst_n``, BIST
+or the parameter macro.
 
 =============  ======  ====  =============================================
 address        name    type  content
@@ -188,7 +193,8 @@ address        name    type  content
 0x000          ID      RO    0x4D45
 0x001          STATUS  RO    0 lambda loaded, 1 window loaded, 2 BIST
                              running, 3 BIST done, 4 BIST failed, 5 engine
-                             in reset (``rst_n`` or BIST), 6 job error
+                             in reset (``rst_n`` or BIST), 6 job error,
+                             bits 15:7 zero
 0x002          CLEAR   WO    bit 6 written as 1 clears the job error flag
 0x100-0x13F    LAMBDA  WO    lambda of QP (addr - 0x100), 16 bits
 =============  ======  ====  =============================================
@@ -201,9 +207,13 @@ every LAMBDA entry has been written since the last ``rst_n`` or BIST.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions and data registers are specified in the Invermere-ME BIST and
-TAP usage note, section Instructions.
+The TAP has a 4-bit instruction register and follows IEEE 1149.1 except
+in three points: ``tdo`` is driven low outside the shift states, each
+update register loads half a ``tck`` cycle late, on the rising edge that
+leaves its Update state, and the IDCODE's manufacturer field is zero. The
+chip's own TAP gives its TDO pin the inactive state and carries the
+manufacturer's code. The instructions and data registers are specified in
+the Invermere-ME BIST and TAP usage note, section Instructions.
 
 Resets
 ------
@@ -213,20 +223,26 @@ reset          effect
 =============  ===============================================================
 rst_n          Engine, ports, window state (free), job slots, staged results,
                lambda-loaded mask, job error flag and BIST results cleared.
-               Port registers are in reset after the third ``clk`` edge with
+               A fill beat held for the next window is dropped. Port
+               registers are in reset after the third ``clk`` edge with
                ``rst_n`` low and units after the fourth. On release the ports
                reopen one cycle after the units. Macro contents are kept. A
                ring write waiting on the core is done once after reset ends,
                and a write already done is never repeated. A running BIST
-               stops, and a request still held in MBIST_CTRL starts a new run
-               once the core is idle.
-rst_ring_n     Ring node cleared, with its frame in progress dropped. A write
+               stops, and a request still held in MBIST_CTRL, after a
+               finished run too, starts a new run once the core is idle.
+rst_ring_n     Ring node cleared, with its frame in progress and every word
+               that it holds dropped. Port registers are in reset after the
+               third ``clk_ring`` edge and the node after the fourth, and on
+               release the ports reopen one cycle after the node. A write
                already in the crossing is completed by the core once but gets
                no response, so the ring master cannot tell whether it took
                effect and may repeat it.
 trst_n         TAP to Test-Logic-Reset, IDCODE selected, test mode off, BIST
                request withdrawn. A running BIST is abandoned and the engine
-               comes up as after ``rst_n``.
+               comes up as after ``rst_n``. ``trst_n`` must be asserted at
+               power-up, before ``rst_n`` is released, with or without
+               ``tck`` running.
 =============  ===============================================================
 
 The minimum length of ``rst_n`` and ``rst_ring_n`` is 8 cycles of the
@@ -239,26 +255,31 @@ the first cycle in which its ready is high again.
 Requests that meet
 ------------------
 
-=================================  =============================================
-case                               outcome
-=================================  =============================================
-fill against jobs                  never together, because the window is free
-                                   or loaded
-job behind a window's last job     not accepted until the next window is loaded
-current-block slots                intake writes one slot while the engine
-                                   reads the other, and a slot is freed when
-                                   its result is staged
-parameter macro                    fixed priority: engine, results, intake, ring
-target macro                       builder writes and aligner reads in separate
-                                   phases of an iteration
-lambda write during a job          order free, because a job reads its lambda
-                                   once, before its first build
-jobs with different limits         each job ends at its own limit, which is
-                                   taken from its header and travels with it
-                                   (release 1.2)
-ring write during ``rst_n``        waits, done once after reset ends
-ring write during BIST             waits until BIST ends
-BIST start with traffic            taken only when the core is idle and stays
-                                   idle through two cycles of closed ports
-TAP reset during BIST              BIST abandoned, engine up as after ``rst_n``
-=================================  =============================================
+====================================  =============================================
+case                                  outcome
+====================================  =============================================
+fill against jobs                     never together, because the window is free
+                                      or loaded
+job behind a window's last job        not accepted until the next window is loaded
+current-block slots                   intake writes one slot while the engine
+                                      reads the other, and a slot is freed when
+                                      its result is staged
+parameter macro                       fixed priority: engine, results, intake, ring
+target macro                          builder writes and aligner reads in separate
+                                      phases of an iteration
+lambda write during a job             order free, because a job reads its lambda
+                                      once, before its first build
+jobs with different limits            each job ends at its own limit, which is
+                                      taken from its header and travels with it
+                                      (release 1.2)
+ring write during ``rst_n``           waits, done once after reset ends
+ring write during BIST                waits until BIST ends
+CLEAR against a job error             an error in the cycle in which the clear
+                                      takes effect leaves the flag set
+BIST start with traffic               taken only when the core is idle and stays
+                                      idle through two cycles of closed ports
+TAP reset during BIST                 BIST abandoned, engine up as after ``rst_n``
+TAP reset just after a BIST request   the start can fall either side, so either no
+                                      run begins and the last results hold, or the
+                                      run begins and is abandoned
+====================================  =============================================

@@ -4,7 +4,7 @@ Invermere-ME specification
 Invermere-ME refines the two motion vectors of a bi-predicted block of 8 to
 32 luma samples in each direction. It is one flat hard block,
 ``invermere_me``, in ASAP7 at 1.06 GHz (943 ps), with twelve SRAM macros,
-full scan in 16 chains, March C- memory BIST and an IEEE 1149.1 TAP. The
+full scan in 16 chains, March C- memory BIST and a TAP after IEEE 1149.1. The
 encoder carries two engines, one per pipeline. Ports, formats and registers
 are specified in the Invermere-ME interface specification. Views, pins and
 test access for the chip are described in the Invermere-ME integration notes
@@ -370,7 +370,8 @@ one cycle after. In the core domain the synchronized reset is combined with
 the BIST hold before the staging, so BIST closes and reopens the ports in
 the same way. Functional registers take the synchronous reset, because
 ASAP7's scan flops have no asynchronous reset. In test mode each domain's
-reset comes straight from its pin. ``trst_n`` clears the TAP directly
+reset bypasses its synchronizer, so port registers are in reset after the
+first edge with the pin low and units after the second. ``trst_n`` clears the TAP directly
 through asynchronous-reset flops and is timed against ``tck``. The effect
 of each reset at the ports is specified in the Invermere-ME interface
 specification, section Resets.
@@ -917,12 +918,14 @@ of 1,436 cycles.
 
 BIST is started only while the core is idle. Before the start, the BIST
 controller holds the fill and job ports not ready for two cycles and starts
-only if the core stayed idle through both. From the start until BIST ends
+only if the core stayed idle through both. If a beat ends the idle state,
+the controller withdraws at once, so the ports can reopen after one cycle.
+From the start until BIST ends
 or is abandoned, every unit but ``mbist`` and the crossings is held in
 reset, the fill and job ports are not ready, no result is offered, the
 parameter-macro arbiter grants nothing and ring writes wait. The engine then comes up as after ``rst_n``.
 BIST destroys the contents of every macro and clears the lambda-loaded
-mask. Its use through the TAP is described in the Invermere-ME BIST and
+mask and the job error flag. Its use through the TAP is described in the Invermere-ME BIST and
 TAP usage note.
 
 Production test
