@@ -264,7 +264,8 @@ job behind a window's last job        not accepted until the next window is load
 current-block slots                   intake writes one slot while the engine
                                       reads the other, and a slot is freed when
                                       its result is staged
-parameter macro                       fixed priority: engine, results, intake, ring
+parameter macro                       fixed priority: engine, results, intake,
+                                      ring; the ring waits at most 13 cycles
 target macro                          builder writes and aligner reads in separate
                                       phases of an iteration
 lambda write during a job             order free, because a job reads its lambda
@@ -283,3 +284,14 @@ TAP reset just after a BIST request   the start can fall either side, so either 
                                       run begins and the last results hold, or the
                                       run begins and is abandoned
 ====================================  =============================================
+
+Every job takes the parameter macro seven times, for one cycle each: the
+intake's predictor write, the engine's predictor and lambda reads and two
+staging writes, and the two reads of its result. While ``res_ready`` is
+low, the two job slots and two staging entries let at most 12 of these
+build up (the second staged result's two reads, the four grants of the job
+waiting to stage and six of the job behind it), and once ``res_ready``
+rises they run back to back with the next job's predictor write among
+them. That job's next read comes no earlier than 15 cycles after its slot
+was freed, so a ring write (outside ``rst_n`` and BIST) is granted by the
+14th cycle of its request.
