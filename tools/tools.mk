@@ -17,6 +17,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # synthesis folder whose stages guide the proof (default rtl/ and build/synth)
 prove_equal = bash tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
+# equivalence of a flow netlist with a reference netlist: netlist, reference
+# netlist, work folder
+prove_netlists = bash tools/equivalence_netlists.sh $(1) $(2) $(3)
+
 # equivalence unit by unit: reference revision, work folder, lane count
 prove_units = bash tools/equivalence_units.sh $(1) $(2) $(3)
 
