@@ -194,17 +194,19 @@ picture: $(picture_def) flow/picture.py
 	  || { tail -n 20 $(build)/picture.log; exit 1; }
 
 # hand-off views
-# Each corner's timing model is written in a session of its own. The SS session
-# also writes the abstract, the netlist and the constraints of every mode.
+# Each timing model, functional or shift, is written in a session of its own.
+# The functional SS session also writes the abstract, the netlist and the
+# constraints of every mode.
 views_corners := ss tt ff
 views_modes := func shift capture mbist
 views_libs := $(foreach corner,$(views_corners),$(views_dir)/invermere_me_$(corner).lib)
+views_shift_libs := $(foreach corner,$(views_corners),$(views_dir)/invermere_me_shift_$(corner).lib)
 views_sdcs := $(foreach mode,$(views_modes),$(views_dir)/invermere_me_$(mode).sdc)
 views_lef := $(views_dir)/invermere_me.lef
 views_spef := $(views_dir)/invermere_me.spef
 views_damaged := $(views_dir)-damaged
 
-views: $(gds) $(views_libs) $(views_spef) $(views_dir)/scan_chains.txt
+views: $(gds) $(views_libs) $(views_shift_libs) $(views_spef) $(views_dir)/scan_chains.txt
 	cp $(gds) $(views_dir)/invermere_me.gds
 	FLOW_OUT=$(abspath $(check_flow)) VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/check_views.tcl,$(views_dir)/check_views.log) \
 	  > $(views_dir)/check_views.out 2>&1 || { grep -h '^FAIL\|rror' $(views_dir)/check_views.out; exit 1; }
@@ -213,7 +215,7 @@ views: $(gds) $(views_libs) $(views_spef) $(views_dir)/scan_chains.txt
 	tclsh tests/cases/views_damage.tcl $(views_dir) $(views_damaged)
 	! FLOW_OUT=$(abspath $(check_flow)) VIEWS_DIR=$(abspath $(views_damaged)) $(call route_stage,flow/check_views.tcl,$(views_damaged)/check_views.log) \
 	  > $(views_damaged)/check_views.out 2>&1
-	for check in lef_sides liberty_ss scan_chains sdc_func; do \
+	for check in lef_sides liberty_ss scan_chains sdc_func sdc_shift scan_enable_ss; do \
 	  grep "^FAIL $$check:" $(views_damaged)/check_views.out || exit 1; done
 
 # The SPEF is extracted by OpenROAD from the DEF written with the database.
@@ -225,6 +227,10 @@ $(views_spef): $(check_flow)/final.odb flow/views.tcl flow/settings.tcl
 $(views_libs): $(views_dir)/invermere_me_%.lib: $(check_flow)/final.odb $(views_spef) flow/views.tcl flow/settings.tcl $(constraints)
 	mkdir -p $(views_dir)
 	FLOW_OUT=$(abspath $(check_flow)) VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_$*.log)
+
+$(views_shift_libs): $(views_dir)/invermere_me_shift_%.lib: $(check_flow)/final.odb $(views_spef) flow/views.tcl flow/settings.tcl $(constraints)
+	mkdir -p $(views_dir)
+	FLOW_OUT=$(abspath $(check_flow)) VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(views_dir)) $(call route_stage,flow/views.tcl,$(views_dir)/views_shift_$*.log)
 
 $(views_lef) $(views_sdcs): $(views_dir)/invermere_me_ss.lib ;
 

@@ -59,8 +59,8 @@ mode     clocks                            values held
 =======  ================================  ===================================
 func     ``clk`` 943 ps, ``clk_ring``      test mode 0, ``scan_en`` 0,
          4 ns, ``tck`` 20 ns               ``scan_in`` 0
-shift    ``clk`` and ``clk_ring`` 10 ns    test mode 1, ``scan_en`` 1
-         in phase, ``tck`` 20 ns
+shift    ``clk`` and ``clk_ring`` 10 ns    test mode 1, ``scan_en`` free, the
+         in phase, ``tck`` 20 ns           TAP's data shift gate open
 capture  as func                           test mode 1, ``scan_en`` 0,
                                            ``scan_in`` 0
 mbist    as func                           test mode 0, BIST running,
@@ -73,14 +73,24 @@ In shift the functional ports are false paths, and in every other mode
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty model is written with its own corner alone loaded, from the
-functional constraints without the port drivers and with the SPEF below.
-The models therefore cover the functional mode only, and shift, capture and
-BIST must be timed with the netlist, the SPEF and the mode's SDC.
-``scan_en`` and ``scan_in`` are held low in functional mode, so they have no
-timing arcs in the models. A model cannot hold a path exception that ends
-at a port, so ``scan_out`` keeps a clock-to-output arc from ``clk`` that the
-chip should ignore outside shift.
+Each Liberty model is written with its own corner alone loaded, without
+the port drivers and with the SPEF below. The functional models
+(``invermere_me_ss.lib``, ``_tt``, ``_ff``) are written from the functional
+constraints, in which ``scan_en`` and ``scan_in`` are held low, so these
+ports have no arcs in them. The shift models (``invermere_me_shift_ss.lib``,
+``_tt``, ``_ff``) are written from the shift constraints and carry the setup
+and hold arcs of ``scan_en`` and ``scan_in`` to ``clk`` and ``clk_ring``,
+and the arcs of ``scan_out`` and the TAP. The chip loads the functional
+models in func and the shift models in shift, and times capture and BIST
+with the netlist, the SPEF and the mode's SDC. In shift ``scan_en`` is not
+held, so the shift SDC and the shift models time it from the port to every
+scan flop and clock gate against the 4 ns scan budget, which covers its
+change between the last shift and the capture. The test enable of the
+TAP's data shift gate is held at 1 instead, because ``tck`` is asynchronous
+to the shift clocks and the TAP is off the chains. A model cannot hold a
+path exception that ends at a port, so ``scan_out`` keeps a clock-to-output
+arc in the functional models and the functional outputs keep theirs in the
+shift models, and the chip should ignore these outside their mode.
 
 Parasitics
 ~~~~~~~~~~

@@ -86,6 +86,27 @@ proc liberty_pins {file} {
   return [list $cell $pins $buses]
 }
 
+# arcs of one pin of a Liberty model, as related pin and timing type
+proc liberty_arcs {file wanted} {
+  set input [open $file]
+  set pin {}
+  set related {}
+  set arcs {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+      set pin $name
+    } elseif {$pin ne $wanted} {
+      continue
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+      lappend arcs [list $related $type]
+    }
+  }
+  close $input
+  return [lsort -unique $arcs]
+}
+
 # netlist view
 set_thread_count $threads
 foreach vt $vt_flavors {
@@ -339,7 +360,8 @@ guarded lef {
 }
 
 # timing models
-foreach corner {ss tt ff} {
+# Each corner has a functional model and a shift model.
+foreach corner {ss tt ff shift_ss shift_tt shift_ff} {
   guarded liberty_$corner {
     set file $views_dir/${top}_$corner.lib
     lassign [liberty_pins $file] cell pins buses
@@ -368,6 +390,22 @@ foreach corner {ss tt ff} {
       }
     }
     verdict liberty_$corner $faults "[dict size $pins] pins in [dict size $buses] buses and alone match the netlist's ports"
+  }
+}
+
+# scan enable in the shift models
+foreach corner {ss tt ff} {
+  guarded scan_enable_$corner {
+    set arcs [liberty_arcs $views_dir/${top}_shift_$corner.lib scan_en]
+    set faults {}
+    foreach clock $scan_clocks {
+      foreach type {setup_rising hold_rising} {
+        if {[list $clock $type] ni $arcs} {
+          lappend faults "scan_en has no $type arc to $clock"
+        }
+      }
+    }
+    verdict scan_enable_$corner $faults "scan_en has setup and hold arcs to [join $scan_clocks { and }]"
   }
 }
 
@@ -466,6 +504,15 @@ foreach mode $modes {
     set faults [regexp -all -inline -line {^.*not found.*$} $text]
     if {$failure} {
       lappend faults "reading stopped: $message"
+    }
+    # Shift is handed off with scan enable free, as sign-off reads it.
+    if {$mode eq "shift"} {
+      set input [open $file]
+      set held [regexp -line {^set_case_analysis .*\mscan_en\M} [read $input]]
+      close $input
+      if {$held} {
+        lappend faults "scan_en is held by case analysis"
+      }
     }
     set_mode $mode
     verdict sdc_$mode $faults "[file tail $file] names no object that is missing from the netlist, [llength [all_clocks]] clocks"

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set corner [env_or VIEWS_CORNER ss]
+set model_mode [env_or VIEWS_MODE func]
 set views_dir [env_or VIEWS_DIR $project_dir/build/views]
 set spef $views_dir/$top.spef
 file mkdir $views_dir
@@ -32,8 +33,8 @@ if {$corner eq "parasitics"} {
   exit
 }
 
-# one corner a session, because with several loaded the fast model takes the
-# slow clock-to-output and hides hold at the top.
+# one corner and mode a session, because with several corners loaded the fast
+# model takes the slow clock-to-output and hides hold at the top.
 set_thread_count $threads
 set tag [string toupper $corner]
 foreach vt $vt_flavors {
@@ -54,14 +55,28 @@ foreach master $macro_masters {
 read_db $out_dir/final.odb
 read_spef $spef
 
+# Shift is handed off as sign-off reads it, with scan enable free and the
+# TAP's data shift gate open, so that the shift SDC and the shift models time
+# scan_en to the scan flops and clock gates. The other modes hold scan_en low
+# whatever these say.
+set ::free_scan_enable 1
+set ::tap_gate_open 1
+
 # the model leaves out the port drivers, which would count in every arc.
 set ::timing_model 1
 set ::clock_tree_built 1
-read_sdc $sdc_file
+if {$model_mode eq "func"} {
+  set model_sdc $sdc_file
+  set model_name ${top}_$corner
+} else {
+  set model_sdc $sdc_dir/$model_mode.sdc
+  set model_name ${top}_${model_mode}_$corner
+}
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
-puts "views: $views_dir/${top}_$corner.lib"
-if {$corner ne "ss"} {
+write_timing_model -library_name $model_name $views_dir/$model_name.lib
+puts "views: $views_dir/$model_name.lib"
+if {$corner ne "ss" || $model_mode ne "func"} {
   exit
 }
 

@@ -54,10 +54,18 @@ foreach {register value} $mode_registers {
 if {!$scan_enable || ![info exists ::free_scan_enable] || !$::free_scan_enable} {
   # The tester holds scan enable for the whole mode.
   set_case_analysis $scan_enable [get_ports scan_en]
+} elseif {[info exists ::tap_gate_open] && $::tap_gate_open} {
+  # Sign-off and the hand-off views hold the test enable of the TAP's data
+  # shift gate at 1, as it stays through the whole shift. Its path from
+  # scan_en crosses to tck, and a bound from the port would include the
+  # 4 ns scan budget. The TAP is off the chains, so a late scan enable
+  # there affects no shifted bit.
+  set_case_analysis 1 [get_pins u_tap.u_gate_dr_shift.u_cell/SE]
 } else {
   # The TAP's clock gates take scan enable as well, but the TAP is off the
   # chains and tck is asynchronous to the shift clocks, so that path has no
-  # timing in shift.
+  # timing in shift. The layout keeps this reading, so that the released
+  # layouts rebuild unchanged.
   set_false_path -from [get_ports scan_en] -to [get_clocks tck]
 }
 

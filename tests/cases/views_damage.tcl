@@ -1,5 +1,5 @@
 # damaged copy of good views for check_views.tcl, which must fail lef_sides,
-# liberty_ss, scan_chains and sdc_func on it
+# liberty_ss, scan_chains, sdc_func, sdc_shift and scan_enable_ss on it
 lassign $argv good damaged
 set top invermere_me
 file mkdir $damaged
@@ -18,7 +18,7 @@ proc spill {file text} {
 }
 
 # untouched views
-foreach name [list $top.v ${top}_tt.lib ${top}_ff.lib ${top}_shift.sdc ${top}_capture.sdc ${top}_mbist.sdc] {
+foreach name [list $top.v ${top}_tt.lib ${top}_ff.lib ${top}_shift_tt.lib ${top}_shift_ff.lib ${top}_capture.sdc ${top}_mbist.sdc] {
   file link -symbolic [file join $damaged $name] [file normalize [file join $good $name]]
 }
 
@@ -61,3 +61,9 @@ spill [file join $damaged ${top}_ss.lib] [string replace $text $at [expr {$at + 
 set text [slurp [file join $good ${top}_func.sdc]]
 regsub {(\[get_pins \{[^\}/]+)/} $text {\1_old/} text
 spill [file join $damaged ${top}_func.sdc] $text
+
+# scan enable held in shift
+spill [file join $damaged ${top}_shift.sdc] "[slurp [file join $good ${top}_shift.sdc]]\nset_case_analysis 1 \[get_ports scan_en\]\n"
+
+# the functional model in place of the shift model
+file copy [file join $good ${top}_ss.lib] [file join $damaged ${top}_shift_ss.lib]
