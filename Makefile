@@ -244,13 +244,13 @@ check-lef: $(views_lef)
 	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-# make signoff builds all five configurations and signs off the two B0
-# revisions, each with the project's own checks first. Release 1.1 and 1.2
-# with revision B0 go in one stream, and the grade with its revision B0 in
+# make signoff builds all seven configurations and signs off the two B1
+# revisions, each with the project's own checks first. Release 1.1, 1.2 and
+# their revisions go in one stream, and the grade with its revisions in
 # another beside it, each stream logging to its own file. signoff_earlier=1
-# signs off releases 1.1, 1.2 and 1.3 too. The earlier releases' final DEFs
-# are compared with their signed-off builds, both revisions' abstracts with
-# release 1.2's, and each revision takes the metal-only trial.
+# signs off releases 1.1 to 1.4 too. The earlier releases' final DEFs are
+# compared with their signed-off builds, and both B1 revisions' abstracts
+# with release 1.2's.
 signoff_flags ?=
 signoff_earlier ?=
 project_checks := final views check-scan check-bist check-reset check-figures check-lef check-gating power
@@ -258,15 +258,15 @@ signoff_log := $(build)/signoff_streams
 signoff: $(check_cells) $(flow_dir)/power_sources.toml
 	mkdir -p $(signoff_log)
 	rm -f $(signoff_log)/eco.ready $(signoff_log)/releases.done
-	{ $(MAKE) signoff-b0 > $(signoff_log)/releases.log 2>&1; status=$$?; \
+	{ $(MAKE) signoff-b1 > $(signoff_log)/releases.log 2>&1; status=$$?; \
 	  touch $(signoff_log)/releases.done; exit $$status; } & releases=$$!; \
-	$(MAKE) signoff-grade-b0 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-grade-b1 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$releases || status=1; wait $$grade || status=1; \
-	grep -h '^SIGNOFF\|^grade-\|^eco-\|^b0-\|^metal_trial' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
+	grep -h '^SIGNOFF\|^grade-\|^eco-\|^b0-\|^b1-\|^revision_b1' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(signoff_log)/releases.log $(signoff_log)/grade.log; fi; exit $$status
-	$(MAKE) release-defs b0-lef $(if $(signoff_earlier),grade-lef)
+	$(MAKE) release-defs b1-lef $(if $(signoff_earlier),b0-lef grade-lef)
 
-.PHONY: signoff-releases signoff-grade signoff-b0 signoff-grade-b0 release-defs
+.PHONY: signoff-releases signoff-grade signoff-b0 signoff-grade-b0 signoff-b1 signoff-grade-b1 release-defs
 # One sign-off run at a time: each takes most of the memory at -j 8.
 signoff_one = mkdir -p $(signoff_log) && flock $(signoff_log)/signoff.lock signoff run
 signoff-releases: $(project_checks)
@@ -284,15 +284,21 @@ signoff-grade: grade-checks
 signoff-b0: $(if $(signoff_earlier),signoff-releases)
 	$(MAKE) b0-checks
 	$(signoff_one) signoff/invermere_me_b0.toml $(signoff_flags)
-	$(MAKE) b0-metal-trial
 
 signoff-grade-b0: $(if $(signoff_earlier),signoff-grade)
 	$(MAKE) grade-b0-checks
 	$(signoff_one) signoff/invermere_me_1200_b0.toml $(signoff_flags)
-	$(MAKE) grade-b0-metal-trial
+
+signoff-b1: $(if $(signoff_earlier),signoff-b0)
+	$(MAKE) b1-checks
+	$(signoff_one) signoff/invermere_me_b1.toml $(signoff_flags)
+
+signoff-grade-b1: $(if $(signoff_earlier),signoff-grade-b0)
+	$(MAKE) grade-b1-checks
+	$(signoff_one) signoff/invermere_me_1200_b1.toml $(signoff_flags)
 
 # the earlier releases' final DEFs equal those that were signed off
-release-defs: eco-final grade-final
+release-defs: eco-final grade-final b0-final grade-b0-final
 	md5sum -c signoff/release_defs.md5
 
 # project checks on the final database
@@ -613,6 +619,15 @@ ci:
 	  > $(ci_dir)/grade_b0_design.log 2>&1 & grade=$$!; \
 	status=0; wait $$b0 || status=1; wait $$grade || status=1; \
 	tail -n 3 $(ci_dir)/b0_design.log $(ci_dir)/grade_b0_design.log; exit $$status
+	# revision B1 of both grades: the lock, the design description and the bench
+	$(MAKE) $(b1_vars) rev-sources
+	$(MAKE) $(grade_b1_vars) rev-sources
+	signoff run signoff/invermere_me_b1.toml --only lock,design,bench --out $(ci_dir)/b1_bench \
+	  > $(ci_dir)/b1_bench.log 2>&1 & b1=$$!; \
+	signoff run signoff/invermere_me_1200_b1.toml --only lock,design,bench --out $(ci_dir)/grade_b1_bench \
+	  > $(ci_dir)/grade_b1_bench.log 2>&1 & grade=$$!; \
+	status=0; wait $$b1 || status=1; wait $$grade || status=1; \
+	tail -n 3 $(ci_dir)/b1_bench.log $(ci_dir)/grade_b1_bench.log; exit $$status
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))
@@ -751,7 +766,15 @@ rev_patches ?= eco/rtl.patch b0/rtl.patch
 rev_start ?= $(eco_flow_dir)
 rev_start_stamp ?= $(eco_flow_dir)/eco_final.sha
 rev_groups := b0/spare_groups.txt
-rev_rtl_files := $(notdir $(rtl)) spare_group.sv version_bit_low.sv version_bit_high.sv
+rev_rtl_added ?= spare_group.sv version_bit_low.sv version_bit_high.sv
+rev_rtl_files = $(notdir $(rtl)) $(rev_rtl_added)
+rev_tb_patches ?= eco/tb.patch
+rev_idcode ?= $(eco_idcode)
+# the layout stages: the revision's change, routing, repair and the final stage
+rev_change ?= flow/revision_b0.tcl
+rev_route ?= flow/eco_route.tcl
+rev_repair ?= flow/revision_repair.tcl
+rev_final ?= flow/eco_final.tcl
 rev_rtl = $(addprefix $(rev_dir)/rtl/,$(rev_rtl_files))
 rev_netlist = $(rev_dir)/synth/invermere_me.v
 rev_flow = $(rev_dir)/flow
@@ -760,14 +783,14 @@ rev_env = FLOW_OUT=$(abspath $(rev_flow)) REVISION_START_FLOW=$(abspath $(rev_st
   ECO_NETLIST=$(abspath $(rev_netlist)) REVISION_GROUPS=$(abspath $(rev_groups))
 
 $(rev_dir)/sources.sha: FORCE
-	$(call stamp,$(rtl) $(tb_sources) $(rev_patches) eco/tb.patch)
+	$(call stamp,$(rtl) $(tb_sources) $(rev_patches) $(rev_tb_patches))
 
 $(rev_dir)/sources: $(rev_dir)/sources.sha
 	rm -rf $(rev_dir)/rtl $(rev_dir)/tb
 	cp -r rtl $(rev_dir)/rtl
 	cp -r tb $(rev_dir)/tb
 	for patch in $(rev_patches); do patch -p1 -F0 --no-backup-if-mismatch -d $(rev_dir)/rtl < $$patch || exit 1; done
-	patch -p1 -F0 --no-backup-if-mismatch -d $(rev_dir)/tb < eco/tb.patch
+	for patch in $(rev_tb_patches); do patch -p1 -F0 --no-backup-if-mismatch -d $(rev_dir)/tb < $$patch || exit 1; done
 	touch $@
 
 $(rev_dir)/synth/inputs.sha: $(rev_dir)/sources FORCE
@@ -781,25 +804,25 @@ $(rev_netlist): $(rev_dir)/synth/inputs.sha
 # and final stages run on it unchanged. Repair is release 1.2's stage with
 # the nets that it unwires routed again.
 $(rev_flow)/functional_eco.sha: $(rev_start_stamp) $(rev_dir)/synth/inputs.sha FORCE
-	$(call stamp,flow/revision_b0.tcl $(rev_stage_includes) $(rev_groups) $(constraints) $(filter %.sha,$^))
+	$(call stamp,$(rev_change) $(rev_stage_includes) $(rev_groups) $(constraints) $(filter %.sha,$^))
 $(rev_flow)/eco_route.sha: $(rev_flow)/functional_eco.sha FORCE
-	$(call stamp,flow/eco_route.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+	$(call stamp,$(rev_route) $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
 $(rev_flow)/eco_repair.sha: $(rev_flow)/eco_route.sha FORCE
-	$(call stamp,flow/revision_repair.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+	$(call stamp,$(rev_repair) $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
 $(rev_flow)/eco_final.sha: $(rev_flow)/eco_repair.sha FORCE
-	$(call stamp,flow/eco_final.tcl $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
+	$(call stamp,$(rev_final) $(rev_stage_includes) $(constraints) $(filter %.sha,$^))
 
 $(rev_flow)/functional_eco.odb: $(rev_flow)/functional_eco.sha | $(rev_start)/final.odb $(rev_netlist)
-	$(rev_env) $(call route_stage,flow/revision_b0.tcl,$(rev_flow)/revision_b0.log)
+	$(rev_env) $(call route_stage,$(rev_change),$(rev_flow)/$(basename $(notdir $(rev_change))).log)
 $(rev_flow)/eco_route.odb: $(rev_flow)/eco_route.sha | $(rev_flow)/functional_eco.odb
-	$(rev_env) $(call route_stage,flow/eco_route.tcl,$(rev_flow)/eco_route.log)
+	$(rev_env) $(call route_stage,$(rev_route),$(rev_flow)/eco_route.log)
 $(rev_flow)/eco_repair.odb: $(rev_flow)/eco_repair.sha | $(rev_flow)/eco_route.odb
-	$(rev_env) $(call route_stage,flow/revision_repair.tcl,$(rev_flow)/eco_repair.log)
+	$(rev_env) $(call route_stage,$(rev_repair),$(rev_flow)/eco_repair.log)
 $(rev_flow)/final.odb: $(rev_flow)/eco_final.sha | $(rev_flow)/eco_repair.odb
-	$(rev_env) $(call route_stage,flow/eco_final.tcl,$(rev_flow)/eco_final.log)
+	$(rev_env) $(call route_stage,$(rev_final),$(rev_flow)/eco_final.log)
 $(rev_flow)/final.def $(rev_flow)/final.v: $(rev_flow)/final.odb ;
 
-.PHONY: rev-sources rev-synth rev-final rev-checks rev-equiv rev-lef rev-spares
+.PHONY: rev-sources rev-synth rev-final rev-checks rev-equiv rev-two-step-equiv rev-lef rev-spares
 rev-sources: $(rev_dir)/sources
 rev-synth: $(rev_netlist)
 rev-final: $(rev_dir)/sources $(rev_flow)/final.odb
@@ -807,11 +830,13 @@ rev-final: $(rev_dir)/sources $(rev_flow)/final.odb
 
 # the revision's checks, on its final database at its own clock
 rev_check_vars = check_flow=$(rev_flow) views_dir=$(rev_dir)/views checks_dir=$(rev_dir)/checks \
-  power_dir=$(rev_dir)/power check_rtl="$(rev_rtl)" gate_hold_netlist=$(rev_netlist) idcode=$(eco_idcode) \
+  power_dir=$(rev_dir)/power check_rtl="$(rev_rtl)" gate_hold_netlist=$(rev_netlist) idcode=$(rev_idcode) \
   power_busy_files="$(check_cells) $(check_macros) $(rev_flow)/final.v $(rev_dir)/tb/me_job.sv \
     $(rev_dir)/tb/me_ref_model.sv $(rev_dir)/tb/invermere_me_tb.sv tests/power/busy_activity_tb.sv"
 
-rev-checks: $(check_cells) rev-final rev-equiv rev-spares
+rev_spare_check ?= rev-spares
+rev_equiv_check ?= rev-equiv
+rev-checks: $(check_cells) rev-final $(rev_equiv_check) $(rev_spare_check)
 	$(MAKE) $(rev_check_vars) $(project_checks)
 	CHECK_STAGE=final FLOW_OUT=$(abspath $(rev_flow)) \
 	  $(call route_stage,flow/check_floorplan.tcl,$(rev_flow)/check_final.log)
@@ -819,6 +844,19 @@ rev-checks: $(check_cells) rev-final rev-equiv rev-spares
 # the final netlist is proved against the revision's RTL
 rev-equiv: rev-final
 	$(call prove_equal,$(rev_flow)/final.v,$(rev_dir)/equivalence,$(LANES),$(rev_dir)/rtl,$(rev_dir)/synth)
+
+# A metal-only revision keeps its start's gates, which the stages of the
+# revision's own synthesis do not match, so its proof takes two steps: the
+# synthesized netlist against the revision's RTL, and the final netlist
+# against that synthesized netlist. The final netlist must differ from the
+# start's synthesized netlist.
+rev_start_netlist = $(rev_start)/../synth/invermere_me.v
+rev-two-step-equiv: rev-final
+	$(call prove_equal,$(rev_netlist),$(rev_dir)/equivalence_synth,$(LANES),$(rev_dir)/rtl,$(rev_dir)/synth)
+	$(call prove_netlists,$(rev_flow)/final.v,$(rev_netlist),$(rev_dir)/equivalence)
+	! $(call prove_netlists,$(rev_flow)/final.v,$(rev_start_netlist),$(rev_dir)/equivalence_start) \
+	  > $(rev_dir)/equivalence_start.log 2>&1
+	grep -h 'Verdict' $(rev_dir)/equivalence_start.log
 
 # the spare groups of the final database, and the hand-off list of them
 rev-spares: rev-final
@@ -862,6 +900,56 @@ grade_b0_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b0 rev_config=inver
   sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
   figures_sources=$(grade_flow_dir)/power_sources.toml
 
+# revision B1: metal-only repair of each grade's revision B0 with its spare cells
+# The change, its detailed routing, a timing check in place of repair, and
+# the final stage run as a revision's four stages on B0's final database.
+# No cell is added, removed, moved or resized.
+b1_stages = rev_change=flow/revision_b1.tcl rev_route=flow/eco_route.tcl rev_repair=flow/revision_b1_timing.tcl \
+  rev_final=flow/revision_b1_final.tcl
+b1_vars = rev_name=b1 rev_config=invermere_me_b1 rev_dir=$(build)/b1 rev_start=$(build)/b0/flow rev_start_stamp=$(build)/b0/flow/eco_final.sha \
+  rev_patches="eco/rtl.patch b0/rtl.patch b1/rtl.patch" rev_tb_patches="eco/tb.patch b1/tb.patch" \
+  rev_rtl_added="spare_group.sv spare_group_sync.sv version_bit_low.sv version_bit_high.sv" \
+  figures_sources=$(flow_dir)/power_sources.toml $(b1_stages)
+grade_b1_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b1 rev_config=invermere_me_1200_b1 rev_dir=$(build)/grade_1200_b1 \
+  rev_start=$(build)/grade_1200_b0/flow rev_start_stamp=$(build)/grade_1200_b0/flow/eco_final.sha \
+  rev_patches="eco/rtl.patch grade_1200/rtl.patch b0/rtl.patch b1/rtl.patch" rev_tb_patches="eco/tb.patch b1/tb.patch" \
+  rev_rtl_added="spare_group.sv spare_group_sync.sv version_bit_low.sv version_bit_high.sv" \
+  sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
+  figures_sources=$(grade_flow_dir)/power_sources.toml $(b1_stages)
+
+# The spare check of a B1 database takes the cells that the change uses from
+# its first stage's list, and every other spare cell must still be intact.
+.PHONY: rev-b1-spares
+rev-b1-spares: rev-final
+	mkdir -p $(rev_dir)/views
+	FLOW_OUT=$(abspath $(rev_flow)) SPARE_LIST=$(abspath $(rev_dir)/views/spare_cells.txt) \
+	  SPARE_USED=$(abspath $(rev_flow)/spare_use.txt) SPARE_VERSION=3 \
+	  $(call route_stage,flow/check_spares.tcl,$(rev_flow)/check_spares.log) > $(rev_flow)/check_spares.out 2>&1 \
+	  || { grep -h '^check_spares\|^FAIL\|rror' $(rev_flow)/check_spares.out; exit 1; }
+	grep -h '^check_spares\|^PASS\|^FAIL' $(rev_flow)/check_spares.out
+
+.PHONY: b1-sources b1-synth b1-final b1-equiv b1-spares grade-b1-sources grade-b1-synth grade-b1-final grade-b1-equiv grade-b1-spares
+b1-sources:
+	$(MAKE) $(b1_vars) rev-sources
+b1-synth:
+	$(MAKE) $(b1_vars) rev-synth
+b1-final: b0-final
+	$(MAKE) $(b1_vars) rev-final
+b1-equiv: b1-final
+	$(MAKE) $(b1_vars) rev-two-step-equiv
+b1-spares: b1-final
+	$(MAKE) $(b1_vars) rev-b1-spares
+grade-b1-sources:
+	$(MAKE) $(grade_b1_vars) rev-sources
+grade-b1-synth:
+	$(MAKE) $(grade_b1_vars) rev-synth
+grade-b1-final: grade-b0-final
+	$(MAKE) $(grade_b1_vars) rev-final
+grade-b1-equiv: grade-b1-final
+	$(MAKE) $(grade_b1_vars) rev-two-step-equiv
+grade-b1-spares: grade-b1-final
+	$(MAKE) $(grade_b1_vars) rev-b1-spares
+
 .PHONY: b0-synth b0-final b0-checks b0-spares grade-b0-spares b0-metal-trial grade-b0-synth grade-b0-final grade-b0-checks grade-b0-metal-trial b0-lef
 b0-synth: eco-final
 	$(MAKE) $(b0_vars) rev-synth
@@ -885,6 +973,57 @@ grade-b0-checks: grade-b0-final
 	$(MAKE) $(grade_vars) $(grade_flow_dir)/power_sources.toml
 	$(MAKE) $(grade_b0_vars) rev-checks
 
+# revision B1's checks: the project's checks at the IDCODE 0x34D45001, the
+# spare check with the cells that the change uses, and the bench's read
+# under rst_n
+b1_idcode := 34D45001
+b1_check_vars = rev_spare_check=rev-b1-spares rev_equiv_check=rev-two-step-equiv rev_idcode=$(b1_idcode)
+
+.PHONY: b1-checks grade-b1-checks b1-bench b1-lef
+b1-checks: b1-final $(flow_dir)/power_sources.toml b1-bench
+	$(MAKE) $(b1_vars) $(b1_check_vars) rev-checks
+grade-b1-checks: grade-b1-final
+	$(MAKE) $(grade_vars) $(grade_flow_dir)/power_sources.toml
+	$(MAKE) $(grade_b1_vars) $(b1_check_vars) rev-checks
+
+# The bench's read of MBIST_STATUS under rst_n passes on B1's RTL of both
+# grades and on its synthesized netlist, and fails on revision B0's RTL.
+b1_bench_dir := $(build)/b1/bench
+b1_bench = $(1)/tb/me_job.sv $(1)/tb/me_ref_model.sv $(1)/tb/invermere_me_tb.sv
+b1-bench: $(check_cells)
+	$(MAKE) $(b1_vars) rev-synth
+	$(MAKE) $(grade_b1_vars) rev-sources
+	$(MAKE) $(b0_vars) rev-sources
+	$(MAKE) $(grade_b0_vars) rev-sources
+	mkdir -p $(b1_bench_dir)
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b1/rtl/*.sv $(call b1_bench,$(build)/b1) > $(b1_bench_dir)/rtl.f
+	$(call check_simulate,$(b1_bench_dir)/rtl.f,invermere_me_tb,+test=bist_reset,$(b1_bench_dir)/rtl.log)
+	$(call check_simulate,$(b1_bench_dir)/rtl.f,invermere_me_tb,+test=bist_reset +faulty_macro=u_win_l1_b2,$(b1_bench_dir)/rtl_faulty.log)
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/grade_1200_b1/rtl/*.sv $(call b1_bench,$(build)/grade_1200_b1) \
+	  > $(b1_bench_dir)/grade_rtl.f
+	$(call check_simulate,$(b1_bench_dir)/grade_rtl.f,invermere_me_tb,+test=bist_reset +faulty_macro=u_win_l1_b2 \
+	  +period_ns=0.833,$(b1_bench_dir)/grade_rtl.log)
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b1/synth/invermere_me.v $(call b1_bench,$(build)/b1) > $(b1_bench_dir)/netlist.f
+	$(call check_simulate_netlist,$(b1_bench_dir)/netlist.f,invermere_me_tb,+test=bist_reset,$(b1_bench_dir)/netlist.log)
+	grep -h '^reads under\|^BENCH' $(b1_bench_dir)/rtl.log $(b1_bench_dir)/rtl_faulty.log $(b1_bench_dir)/grade_rtl.log \
+	  $(b1_bench_dir)/netlist.log
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b0/rtl/*.sv $(call b1_bench,$(build)/b1) > $(b1_bench_dir)/release_1_4.f
+	! $(call check_simulate,$(b1_bench_dir)/release_1_4.f,invermere_me_tb,+test=bist_reset,$(b1_bench_dir)/release_1_4.log)
+	grep -m 1 'MBIST_STATUS 0001000 after rst_n' $(b1_bench_dir)/release_1_4.log
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/grade_1200_b0/rtl/*.sv $(call b1_bench,$(build)/b1) \
+	  > $(b1_bench_dir)/grade_release_1_4.f
+	! $(call check_simulate,$(b1_bench_dir)/grade_release_1_4.f,invermere_me_tb,+test=bist_reset +period_ns=0.833,$(b1_bench_dir)/grade_release_1_4.log)
+	grep -m 1 'MBIST_STATUS 0001000 after rst_n' $(b1_bench_dir)/grade_release_1_4.log
+	echo "b1-bench: the read under rst_n passes on revision B1 and fails on revision B0 in both grades"
+
+# both B1 revisions keep release 1.2's abstract byte for byte
+b1-lef: eco-lef
+	$(MAKE) $(b1_vars) $(build)/b1/views/invermere_me.lef
+	$(MAKE) $(grade_b1_vars) $(build)/grade_1200_b1/views/invermere_me.lef
+	for revision in b1 grade_1200_b1; do \
+	  cmp $(eco_dir)/views/invermere_me.lef $(build)/$$revision/views/invermere_me.lef || exit 1; \
+	  echo "b1-lef: $$revision's abstract equals release 1.2's byte for byte"; done
+
 # both revisions keep release 1.2's abstract byte for byte
 b0-lef: eco-lef
 	$(MAKE) $(b0_vars) $(build)/b0/views/invermere_me.lef
@@ -895,6 +1034,6 @@ b0-lef: eco-lef
 
 clean:
 	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir) $(grade_dir) \
-	  $(build)/b0 $(build)/grade_1200_b0
+	  $(build)/b0 $(build)/grade_1200_b0 $(build)/b1 $(build)/grade_1200_b1
 
 FORCE:

@@ -21,8 +21,9 @@ The instruction register captures 0101. Test-Logic-Reset selects IDCODE.
 ======  ============  ======  ====================================================
 code    instruction   length  data register
 ======  ============  ======  ====================================================
-0001    IDCODE        32      captures 0x24D45001 in release 1.2 and
-                              revision B0, 0x14D45001 in release 1.1
+0001    IDCODE        32      captures 0x34D45001 in revision B1,
+                              0x24D45001 in release 1.2 and revision B0,
+                              0x14D45001 in release 1.1
 1000    MBIST_CTRL    1       captures the request, and an update of 1 requests
                               BIST, of 0 withdraws the request
 1001    MBIST_STATUS  28      captures the BIST status, an update has no effect
@@ -30,14 +31,15 @@ code    instruction   length  data register
 other   BYPASS        1       captures 0
 ======  ============  ======  ====================================================
 
-The IDCODE's version field, bits 31:28, is 2 in release 1.2 and 1 in
-release 1.1, and tells the two apart. The other bits are the same in both
-releases: the part number 0x4D45 in bits 27:12, as in the ring's ID
+The IDCODE's version field, bits 31:28, is 3 in revision B1, 2 in
+release 1.2 and revision B0, and 1 in release 1.1, and tells them apart.
+The other bits are the same in every release: the part number 0x4D45 in bits 27:12, as in the ring's ID
 register, zero in bits 11:1 and the 1 in bit 0 that IEEE 1149.1 requires.
 
-Both grades of release 1.2's function, the 1.06 GHz block and the 1.2 GHz
-grade, report IDCODE 0x24D45001. The block's IDCODE names its function and
-registers, which the grade keeps. The grade of the part is named by the
+Both grades report the same IDCODE in each revision, 0x24D45001 in
+release 1.2, the grade's release 1.3 and revision B0, and 0x34D45001 in
+revision B1. The block's IDCODE names its function and registers, which
+the grade keeps. The grade of the part is named by the
 SoC's own IDCODE.
 
 Version field
@@ -49,20 +51,20 @@ layers alone can set. Bits 27:0 stay constants of the RTL. Each pair is a
 tie-low and a tie-high cell side by side, and the bit's net is on one of
 them:
 
-=====  =======================  ==============================================  ========
-bit    instance                 cells                                           B0 value
-=====  =======================  ==============================================  ========
-28     ``u_tap.u_version_28``   ``u_low`` (TIELOx1), ``u_high`` (TIEHIx1)       0
-29     ``u_tap.u_version_29``   as bit 28                                       1
-30     ``u_tap.u_version_30``   as bit 28                                       0
-31     ``u_tap.u_version_31``   as bit 28                                       0
-=====  =======================  ==============================================  ========
+=====  =======================  ==============================================  ========  ========
+bit    instance                 cells                                           B0 value  B1 value
+=====  =======================  ==============================================  ========  ========
+28     ``u_tap.u_version_28``   ``u_low`` (TIELOx1), ``u_high`` (TIEHIx1)       0         1
+29     ``u_tap.u_version_29``   as bit 28                                       1         1
+30     ``u_tap.u_version_30``   as bit 28                                       0         0
+31     ``u_tap.u_version_31``   as bit 28                                       0         0
+=====  =======================  ==============================================  ========  ========
 
 Revision B0 reads 2, release 1.2's value, in both grades, because its
-function is release 1.2's. A metal-only revision of B0 (B1) changes the
-value by moving a bit's net from one cell of its pair to the other, with no
-change in the base layers. Moving bit 28 to its tie-high cell, for
-example, gives the version 3 and the IDCODE 0x34D45001. The field is
+function is release 1.2's. A metal-only revision changes the value by
+moving a bit's net from one cell of its pair to the other, with no change
+in the base layers. Revision B1 moves bit 28 to its tie-high cell, which
+gives the version 3 and the IDCODE 0x34D45001. The field is
 captured with the rest of the IDCODE and leaves ``tdo`` last, after bits
 27:0.
 
@@ -85,9 +87,15 @@ Fail bits 0 to 11 belong to ``u_win_l0_b0`` to ``u_win_l0_b3``,
 and ``u_prm``.
 
 The running bit has its own synchronizer into ``tck`` and is always
-valid. The other fields are captured only while the synchronized done is
-high, and read as zero before that, because they are held steady only once
-BIST is done. A completed run with no fault reads done 1, pass 1, fail 0
+valid. The other fields are captured only while the TAP's synchronized
+copy of done is high, and read as zero otherwise. From revision B1 on, the
+controller changes them only while that copy reads low, which it sees
+through a synchronizer back into ``clk``: done falls first, on ``rst_n``
+or when a new request is seen, and a run, which clears the fields and
+counts, starts only once the copy has fallen. A read therefore gives the
+whole result or zero. Earlier revisions clear the fields together with
+done, so a read whose capture comes within two ``tck`` cycles after an
+``rst_n`` can give done 1 with the other fields cleared (0x0001000). A completed run with no fault reads done 1, pass 1, fail 0
 and a cycle count of 2,564 (0xA04), which is within the 4,000 cycles
 allowed.
 
@@ -187,13 +195,18 @@ caught before the abandon and the cycle count at the abandon are kept but
 cannot be read through the TAP, because done is 0. The ring's BIST failed
 bit still shows them.
 
-``rst_n`` during a run also stops BIST and clears its results. The request
-held in MBIST_CTRL then starts a new run once the core is idle again, so
-the request should be withdrawn first when a stopped run is not wanted.
+``rst_n`` during a run also stops BIST and clears its results: done and
+the ring's BIST failed bit clear, and MBIST_STATUS reads 0 once the TAP's
+copy of done has fallen. The request held in MBIST_CTRL then starts a new
+run once the core is idle again, so the request should be withdrawn first
+when a stopped run is not wanted.
 
 Results hold until the next start or ``rst_n``. A new run needs the
 request to be written 0 and then 1, or an ``rst_n`` with the request held,
-because a finished controller waits for the request to fall.
+because a finished controller waits for the request to fall. From revision
+B1 on, the run starts only once the TAP's copy of done has fallen, which
+takes two ``tck`` edges after done falls, so ``tck`` must keep running
+after the request.
 
 After BIST
 ----------

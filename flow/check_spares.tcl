@@ -13,6 +13,22 @@ set spare_list [env_or SPARE_LIST ""]
 set reach_limit [env_or SPARE_REACH 30.0]
 set version_value [env_or SPARE_VERSION 2]
 
+# A revision that takes spare cells lists them (SPARE_USED, written by its
+# first stage): cell, kind, role, and its distance from the gates it joins.
+# Those cells must read logic and drive loads, and every other spare cell
+# must still be intact.
+set used [dict create]
+set used_file [env_or SPARE_USED ""]
+if {$used_file ne ""} {
+  set channel [open $used_file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] >= 3} {
+      dict set used [lindex $line 0] [lindex $line 2]
+    }
+  }
+  close $channel
+}
+
 read_libraries
 read_db $out_dir/final.odb
 set block [ord::get_db_block]
@@ -65,6 +81,8 @@ proc centre {inst} {
 set kind_faults {}
 set tie_faults {}
 set open_faults {}
+set use_faults {}
+set used_count 0
 set place_faults {}
 set centres {}
 set list_lines {}
@@ -107,6 +125,35 @@ dict for {group cells} $groups {
   foreach inst $cells {
     set name [plain [$inst getName]]
     set master [[$inst getMaster] getName]
+    if {[dict exists $used $name]} {
+      incr used_count
+      set reads 0
+      set drives 0
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+          continue
+        }
+        if {[$iterm getIoType] eq "INPUT" && $net ne $tie_net} {
+          set reads 1
+        } elseif {[$iterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set drives 1
+        }
+      }
+      if {!$reads || !$drives} {
+        lappend use_faults "$name ([dict get $used $name]) [expr {$reads ? {drives nothing} : {reads only its tie-low net}}]"
+      }
+      if {[$inst getPlacementStatus] ni {PLACED FIXED LOCKED}} {
+        lappend place_faults "$name is not placed"
+      }
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend list_lines [format "%-28s %-22s %-10s %9.3f %9.3f %s" $name $master $group [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [dict get $used $name]]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -136,9 +183,73 @@ dict for {group cells} $groups {
 verdict group_cells [expr {[llength $kind_faults] == 0}] \
   [expr {[llength $kind_faults] ? [join [lrange $kind_faults 0 4] {; }] : "every group holds 4 INV, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22, 2 XOR2, 2 BUFx4, 2 SDFH, 1 DLL, 1 TIELO and 1 TIEHI, drive 1 (BUF x4) at threshold L"}]
 verdict inputs_tied [expr {[llength $tie_faults] == 0}] \
-  [expr {[llength $tie_faults] ? "[llength $tie_faults] faults: [join [lrange $tie_faults 0 4] {; }]" : "every input of every group, clocks, scan enables and scan inputs included, is on its group's tie-low net alone"}]
+  [expr {[llength $tie_faults] ? "[llength $tie_faults] faults: [join [lrange $tie_faults 0 4] {; }]" : "every input of every [expr {[dict size $used] ? {spare cell not in use} : {group}}], clocks, scan enables and scan inputs included, is on its group's tie-low net alone"}]
 verdict outputs_open [expr {[llength $open_faults] == 0}] \
-  [expr {[llength $open_faults] ? "[llength $open_faults] faults: [join [lrange $open_faults 0 4] {; }]" : "no output of a spare cell is connected"}]
+  [expr {[llength $open_faults] ? "[llength $open_faults] faults: [join [lrange $open_faults 0 4] {; }]" : "no output of a spare cell [expr {[dict size $used] ? {not in use } : {}}]is connected"}]
+if {[dict size $used]} {
+  if {$used_count != [dict size $used]} {
+    lappend use_faults "[dict size $used] cells listed, $used_count found in the groups"
+  }
+  verdict cells_in_use [expr {[llength $use_faults] == 0}] \
+    [expr {[llength $use_faults] ? [join [lrange $use_faults 0 4] {; }] : "the $used_count listed cells read logic and drive loads, and the other spare cells are intact"}]
+}
+
+# the done synchronizer: two flops of one group on the clk tree, scan pins
+# on the group's tie-low net, the first fed from the TAP side's synchronizer
+# through buffers or inverters at most, and feeding the second alone
+set sync_faults {}
+set sync_flops [dict create]
+dict for {name role} $used {
+  if {[regexp {^synchronizer_(first|second)$} $role -> stage]} {
+    dict set sync_flops $stage [$block findInst $name]
+  }
+}
+if {[dict size $sync_flops]} {
+  if {[dict size $sync_flops] != 2} {
+    lappend sync_faults "[dict size $sync_flops] synchronizer flops listed, not 2"
+  } else {
+    set first [dict get $sync_flops first]
+    set second [dict get $sync_flops second]
+    foreach inst [list $first $second] {
+      if {[lindex [flop_branch $inst] 0] ne "clk"} {
+        lappend sync_faults "[plain [$inst getName]] is not on the clk tree"
+      }
+      regexp {^(spare_[^.]+)\.} [plain [$inst getName]] -> group
+      foreach pin {SE SI} {
+        lassign [net_driver [[pin_of $inst $pin] getNet]] kind driver
+        if {$kind ne "pin" || [plain [[$driver getInst] getName]] ne "$group.u_tie_low"} {
+          lappend sync_faults "[plain [$inst getName]]/$pin is not on $group's tie-low net"
+        }
+      }
+    }
+    set stage_net [[pin_of $first QN] getNet]
+    if {$stage_net eq "NULL" || [[pin_of $second D] getNet] ne $stage_net || [llength [$stage_net getITerms]] != 2} {
+      lappend sync_faults "[plain [$first getName]] does not feed [plain [$second getName]] alone"
+    }
+    set net [[pin_of $first D] getNet]
+    set source {}
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      lassign [net_driver $net] kind driver
+      if {$kind ne "pin"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match {u_sync_bist_done.stage2_q$*} [plain [$inst getName]]]} {
+        set source $inst
+        break
+      }
+      if {![is_buffer $inst]} {
+        break
+      }
+      set net [[single_input $inst] getNet]
+    }
+    if {$source eq ""} {
+      lappend sync_faults "[plain [$first getName]]/D does not come from u_sync_bist_done.stage2_q"
+    }
+  }
+  verdict synchronizer [expr {[llength $sync_faults] == 0}] \
+    [expr {[llength $sync_faults] ? [join $sync_faults {; }] : "[plain [$first getName]] takes u_sync_bist_done.stage2_q into clk and feeds [plain [$second getName]] alone, both with their scan pins tied low"}]
+}
 verdict groups_placed [expr {[llength $place_faults] == 0}] \
   [expr {[llength $place_faults] ? [join [lrange $place_faults 0 4] {; }] : "every spare cell is placed"}]
 
