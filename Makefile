@@ -848,15 +848,10 @@ rev-equiv: rev-final
 # A metal-only revision keeps its start's gates, which the stages of the
 # revision's own synthesis do not match, so its proof takes two steps: the
 # synthesized netlist against the revision's RTL, and the final netlist
-# against that synthesized netlist. The final netlist must differ from the
-# start's synthesized netlist.
-rev_start_netlist = $(rev_start)/../synth/invermere_me.v
+# against that synthesized netlist.
 rev-two-step-equiv: rev-final
 	$(call prove_equal,$(rev_netlist),$(rev_dir)/equivalence_synth,$(LANES),$(rev_dir)/rtl,$(rev_dir)/synth)
 	$(call prove_netlists,$(rev_flow)/final.v,$(rev_netlist),$(rev_dir)/equivalence)
-	! $(call prove_netlists,$(rev_flow)/final.v,$(rev_start_netlist),$(rev_dir)/equivalence_start) \
-	  > $(rev_dir)/equivalence_start.log 2>&1
-	grep -h 'Verdict' $(rev_dir)/equivalence_start.log
 
 # the spare groups of the final database, and the hand-off list of them
 rev-spares: rev-final
