@@ -90,6 +90,12 @@ from = ["rst_n", "rst_ring_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester drives each reset straight from its pin through the reset_sync bypass"
 
+[[crossing]]
+scheme = "other"
+from = ["win_valid", "win_addr", "win_last", "win_data", "job_valid", "job_last", "job_data", "res_ready", "ring_in_valid", "ring_in_data", "ring_out_ready"]
+modes = ["shift"]
+reason = "shift is read with scan_en free to time scan_en itself, but the tester holds scan_en high and every functional input steady while shifting, so the port registers take their scan inputs and never these ports"
+
 # committed copies of generated files
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
