@@ -388,30 +388,26 @@ definition names no spare cell.
 A metal-only fix
 ~~~~~~~~~~~~~~~~
 
-A fix made on B0 in the metal layers is revision B1. It adds, removes and
-moves no cell, and uses the spares as follows:
+A fix made on B0 in the metal layers is a revision B1. It adds, removes,
+moves and resizes no cell. A cell is taken from the group nearest the
+logic that changes, its input pins move from the group's tie-low net onto
+the nets they need, and its output net gains the loads. The tie-high cell
+gives a constant one. A spare flop takes its clock from the nearest
+``clk`` leaf. A flop that must be scanned joins a chain through its
+group's lockup latch, and B1's scan chain definition then gives the
+chain's new length and inversion parity. The version field changes by
+moving at least one bit's net onto the other cell of its pair
+(Invermere-ME BIST and TAP usage note, section Version field).
 
-1. A cell is taken from the group nearest the logic that changes. Its
-   input pins move from the group's tie-low net onto the nets they need,
-   and its output net gains the loads. The tie-high cell gives a constant
-   one.
-2. A spare flop takes its clock from the nearest ``clk`` branch, which is
-   the clock net of the nearest flop of the ``clk`` tree, and its scan
-   enable from that flop.
-3. The flop joins the end of the shortest chain through its group's
-   lockup latch. The latch's data input takes the net leaving the chain's
-   last flop and its clock is that flop's clock. The spare flop's scan
-   input takes the latch's output, and the flop's output drives the net to
-   ``scan_out``. The chain grows by one flop and its inversion parity
-   changes, and B1's scan chain definition gives both.
-4. The version field changes, by moving at least one bit's net onto the
-   other cell of its pair (Invermere-ME BIST and TAP usage note, section
-   Version field). Bit 28 moved to its tie-high cell gives IDCODE
-   0x34D45001.
-
-``make signoff`` runs steps 2 to 4 on a copy of each revision's database,
-with bit 28 and one flop, as a trial that is not a release. B1's views
-replace B0's as a whole set.
+Release 1.5 is such a revision of both grades (``invermere_me_b1`` and
+``invermere_me_1200_b1``). It takes 25 cells of ``spare_g27`` and
+``spare_g28`` in each grade, listed with their roles in ``spare_use.txt``
+of the revision's flow folder. Its two spare flops form a synchronizer and
+keep their scan inputs tied low, so the chains keep their lengths, and
+bit 28 moved to its tie-high cell gives IDCODE 0x34D45001. Its views, in
+``build/b1/views`` and ``build/grade_1200_b1/views``, replace B0's as a
+whole set, and its ``spare_cells.txt`` lists every spare cell, in use or
+not.
 
 Rebuilding a release
 --------------------
@@ -426,6 +422,11 @@ release  commit                            views
 1.1      77a72b3                           ``build/views``
 1.2      d4e5312                           ``build/eco/views``, with release
                                            1.1's in ``build/views``
+1.3      32d474e                           ``build/grade_1200/views``
+1.4      8a5f63a                           ``build/b0/views``,
+                                           ``build/grade_1200_b0/views``
+1.5      4e0fc8c, signed off on the        ``build/b1/views``,
+         working build                     ``build/grade_1200_b1/views``
 =======  ================================  ====================================
 
 A release 1.2 checkout first rebuilds the release 1.1 database from the

@@ -8,6 +8,11 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
+1.5      4e0fc8c  revision B1 of both grades: the     ``SIGNOFF PASS`` for both
+                  BIST status read mended in the      revisions, runs
+                  metal layers alone, and shift       ``b1_record`` and
+                  signed off with ``scan_en`` free    ``grade_b1_record`` on the
+                                                      working build
 1.4      8a5f63a  revision B0 of both grades: 42      ``SIGNOFF PASS`` for both
                   spare groups and a metal-           revisions, run
                   configurable IDCODE version field   ``release_1_4``
@@ -29,8 +34,38 @@ empty build folder and running ``make signoff signoff_flags="--release -j
 hold ECO, the hand-off views and their check, the project's own checks, and
 ``signoff run signoff/invermere_me.toml --release -j 8``. Releases 1.1 and
 1.2 are rebuilt in the same way, and their release runs also had an empty
-``HOME``. Only the ``SIGNOFF PASS`` of the ``signoff`` command counts as
-signed off.
+``HOME``. Release 1.5 was signed off on the working build and has no
+release run from a fresh clone (its run record). Only the ``SIGNOFF PASS``
+of the ``signoff`` command counts as signed off.
+
+Release 1.5
+-----------
+
+Release 1.5 is revision B1 of both grades, ``invermere_me_b1`` on revision
+B0's routed database and ``invermere_me_1200_b1`` on the grade's, made in
+the metal layers alone with B0's spare cells. It mends one fault and closes
+one gap of release 1.4:
+
+* MBIST_STATUS could read done 1 with pass 0 and no fail bit when
+  ``rst_n`` cleared a finished run within two ``tck`` edges of the read's
+  capture, so a tester could reject a sound part. The status now changes
+  only while the TAP's copy of done reads 0, which the controller sees
+  through two spare flops, and the ring's BIST failed bit still clears on
+  ``rst_n``. A new run starts only once the TAP has seen done fall, so
+  ``tck`` must run after a request.
+* No sign-off mode timed ``scan_en``. Shift is now signed off, and handed
+  off, with ``scan_en`` free, and the views carry a shift timing model per
+  corner with its arcs.
+
+The IDCODE is 0x34D45001 (version 3). No cell is added, removed, moved or
+resized, and the abstract is release 1.2's. The revision's RTL is B0's
+with ``b1/rtl.patch`` applied last, and its bench B0's with
+``b1/tb.patch``. ``make signoff`` builds all seven configurations and
+signs off the two B1 revisions; revision B0's metal-only trials
+(``make b0-metal-trial``, ``grade-b0-metal-trial``) no longer run in it
+and last ran in the release run of release 1.4 at commit 8a5f63a. The
+design and checks are in the specification (section Release 1.5:
+revision B1), and the steps and figures in the run record of release 1.5.
 
 Release 1.4
 -----------
@@ -52,6 +87,49 @@ the specification (section Release 1.4: revision B0), the spare list and
 its use in the integration notes (section Revision B0), and the steps,
 figures against the starts, metal-only trial and release run in the run
 record of release 1.4.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are revision B0 at commit 8a5f63a, from run ``release_1_4``
+(``make signoff signoff_flags="--release -j 8"`` from a fresh clone at that
+commit). Timing, power and IR are sign-off's, with extracted parasitics and
+5% OCV, and the other figures are from the project's checks in the same
+run.
+
+==================================  =======================  ===========================  ===========================
+target                              limit                    B0, 1.06 GHz                 B0, 1.2 GHz
+                                                             (``invermere_me_b0``)        (``invermere_me_1200_b0``)
+==================================  =======================  ===========================  ===========================
+setup at SS, func, capture, mbist   943 ps (1.2 GHz 833 ps)  +86.7 ps                     +57.4 ps
+setup at SS, shift                  10 ns                    +221.4 ps                    +246.4 ps
+hold at SS, every mode              0 ps                     +22.7 ps                     +20.1 ps
+hold at FF, every mode              0 ps                     +8.1 ps                      +7.7 ps
+slack against the start             at most 2 ps lost        1.2 ps lost (setup, FF)      none lost
+setup and hold uncertainty          28 ps, 8 ps              in every mode's SDC          in every mode's SDC
+SLVT share                          at most 32% of cells     11.75%                       21.50%
+utilization                         53%                      52.78%                       52.96%
+static IR drop, VDD                 2.4%                     2.22%                        1.76%
+static IR drop, VSS                 2.4%                     1.88%                        1.48%
+spare groups                        about 40                 42                           42
+cell to a group, largest            30 um                    29.30 um                     28.21 um
+cells added, moved, removed         no start cell moved      1,080, 0, 0                  1,079, 0, 0
+IDCODE                              0x24D45001               0x24D45001                   0x24D45001
+metal-only trial                    frozen base layers       passed, 16 chains shift      passed, 16 chains shift
+scan chain lengths, 16 chains       equal within 2 flops     865 to 867, 463 lockups      865 to 866, 463 lockups
+memory BIST through the TAP         4,000 core cycles        2,564                        2,564
+32x32 step with three lanes         192 lane cycles          192                          192
+throughput, sustained workload      0.86 jobs/us (1.2 GHz)   0.769 jobs/us                0.870 jobs/us
+``clk`` register spread, SS         25 ps                    18.8 ps                      18.2 ps
+macro clock lead, SS                30-70 (1.2 GHz 10-85)    33.9 to 61.7 ps              23.6 to 68.7 ps
+DRC, LVS, routing                   clean                    passed, LVS 7 of 7           passed, LVS 7 of 7
+abstract (LEF)                      release 1.2's            equal, byte for byte         equal, byte for byte
+cells placed                        about 50,000 (estimate)  81,844                       82,584
+die                                 at most 55,554 um2       55,554 um2                   55,554 um2
+==================================  =======================  ===========================  ===========================
+
+The IR limit is taken at the busy power over sign-off's window: 103.4 mW at 1.06 GHz
+   and 117.0 mW at 1.2 GHz.
 
 Release 1.3
 -----------

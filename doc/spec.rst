@@ -1732,3 +1732,111 @@ new paths, hold at SS and FF        +93.4 ps, +48.9 ps         +48.9 ps, +25.6 p
 
 Every verdict of the spare check passed on both revisions, and the final
 floorplan check gave a utilization of 52.78% and 52.96% against 53%.
+
+Release 1.5: revision B1
+------------------------
+
+Revision B1 mends the BIST status read and is made in the metal layers
+alone, with revision B0's spare cells, on each grade's B0 database. No
+cell is added, removed, moved or resized, the fill and the base layers
+stay as they are, and the ports, abstract and timing targets are B0's. The
+IDCODE version is 3 (0x34D45001). Shift is signed off with ``scan_en``
+free from this revision on (section Constraints of the Invermere-ME
+integration notes).
+
+=========================  ========================================  ==========================
+configuration              start                                     build folder
+=========================  ========================================  ==========================
+``invermere_me_b1``        revision B0, ``build/b0``                 ``build/b1``
+``invermere_me_1200_b1``   the grade's B0, ``build/grade_1200_b0``   ``build/grade_1200_b1``
+=========================  ========================================  ==========================
+
+BIST status
+~~~~~~~~~~~
+
+The TAP captures MBIST_STATUS's fields only while its synchronized copy of
+done (``u_sync_bist_done``, two ``tck`` flops) is high. Up to revision B0
+the results block cleared done and the fields on the same ``clk`` edge, at
+``rst_n`` or at a start, so a capture within two ``tck`` edges of the clear
+took cleared fields under done 1, and a read gave done 1 with pass 0 and
+no fail bit (0x0001000). In revision B1 the fields change only while the
+TAP's copy reads 0:
+
+* spare group ``spare_g28``'s two flops, as ``spare_group_sync``, bring the
+  TAP's copy back into ``clk`` (``done_seen``),
+* done clears on ``rst_n`` or when a request is seen with the core idle,
+* the controller arms only once ``done_seen`` is low, and only the start
+  clears ``fail``, ``cycles`` and ``bist_pass``, which then change until
+  done rises,
+* ``bist_fail_any``, the ring's BIST failed bit, follows the fail bits only
+  while BIST runs or is done, so it clears on ``rst_n``, which no longer
+  clears the fail bits, and still shows an abandoned run's fails.
+
+A read therefore gives the whole result or zero, with ``tck`` at any speed
+or stopped. A new run starts two ``tck`` edges and two ``clk`` edges after
+done falls, later than before only when done was set, so ``tck`` must run
+after a request. The first run after ``rst_n`` takes 2,564 cycles as
+before. The fields have no reset and read as zero until the first run.
+
+Metal change
+~~~~~~~~~~~~
+
+``flow/revision_b1.tcl`` starts from B0's final database. The two grades
+were synthesized apart, so it names only registers, ports and the reset
+bypass, and finds every other net by the function it computes (a word of
+65,536 patterns, computed from the cells' Liberty functions). The changes:
+
+==============================  ===========================================
+register                        new next state, from spare gates
+==============================  ===========================================
+``state``, ``quiesce``,         the old next state with ``arm`` gated by
+``arm_wait``                    ``done_seen`` (a NAND2 and an inverter each)
+``bist_done``                   cleared on ``rst_n`` or ``request_seen``
+                                (an AOI22, a NOR2 and an inverter)
+``fail``, ``cycles``,           the gates that feed only these registers
+``bist_pass``                   take copies of their reset-dependent inputs
+                                with the reset held low
+``bist_fail_any``               loads while BIST runs or is done, else holds
+                                (an AOI22, NAND2, NOR2 and two inverters)
+``u_tap.u_version_28``          the bit's net moves to its tie-high cell
+==============================  ===========================================
+
+Before routing the stage computes every changed register's next state
+again and stops unless it equals the RTL change, and checks that the moved
+gates reach no other register. The synchronizer's flops are clocked from
+the nearest ``clk`` leaf and keep their scan inputs on the group's tie-low
+net, so they are off the chains, and chain lengths stay 865 to 867 and
+865 to 866. The cells used are listed in ``spare_use.txt`` of the flow
+folder, which the spare check reads: each listed cell must drive loads,
+and every other spare cell must still be intact.
+
+Checks
+~~~~~~
+
+=============================  ================================================
+check                          what it holds
+=============================  ================================================
+bench (``make b1-bench``)      the tap run reads MBIST_STATUS with ``rst_n``
+                               falling at seven times around the read's first
+                               and capture edges, with the request withdrawn
+                               and held, and each read must be the result or
+                               zero. It fails on B0's RTL of both grades
+                               (0x0001000 after 0.34 ns) and passes on B1's RTL
+                               and synthesized netlist.
+equivalence                    B1's synthesized netlist against B1's RTL, and
+                               the final netlist against that synthesized
+                               netlist (``make b1-equiv``)
+sign-off, frozen               ports, pins, pin order, outline and base
+                               layers of B0's final DEF, and no cell added,
+                               removed, moved or resized
+spare check                    the cells in use drive loads, every other
+                               spare is intact, version 3
+project checks                 views, scan shift, BIST, the four-state reset
+                               run with IDCODE 0x34D45001, figures, LEF,
+                               gating and power, as for B0
+=============================  ================================================
+
+The direct proof of the final netlist against B1's RTL, guided by the
+stages of B1's own synthesis, ran out of its 1,200 s undecided, because the
+metal-only netlist keeps B0's gates where the new synthesis restructured
+logic far from the change.
