@@ -144,6 +144,6 @@ Not checked
   release since 1.1, B1 included (``reset at 7: response 81250125``, a ring
   response that carries its own header word as data after a reset, then
   lambda-loaded reading 1). The sign-off bench runs seed 1, which passes.
-  The cause is not traced and the failing runs stay listed here and in the
-  README.
+  The README's Known weaknesses gives the cause, in the testbench's ring
+  driver.
 * The direct proof of the final netlist against B1's RTL stays undecided.
