@@ -244,12 +244,12 @@ check-lef: $(views_lef)
 	! tclsh flow/check_lef.tcl tests/cases/abstract_band_closed.lef
 
 # sign-off
-# make signoff builds all seven configurations and signs off the two B1
+# make signoff builds all nine configurations and signs off the two B2
 # revisions, each with the project's own checks first. Release 1.1, 1.2 and
 # their revisions go in one stream, and the grade with its revisions in
 # another beside it, each stream logging to its own file. signoff_earlier=1
-# signs off releases 1.1 to 1.4 too. The earlier releases' final DEFs are
-# compared with their signed-off builds, and both B1 revisions' abstracts
+# signs off releases 1.1 to 1.5 too. The earlier releases' final DEFs are
+# compared with their signed-off builds, and both B2 revisions' abstracts
 # with release 1.2's.
 signoff_flags ?=
 signoff_earlier ?=
@@ -258,15 +258,15 @@ signoff_log := $(build)/signoff_streams
 signoff: $(check_cells) $(flow_dir)/power_sources.toml
 	mkdir -p $(signoff_log)
 	rm -f $(signoff_log)/eco.ready $(signoff_log)/releases.done
-	{ $(MAKE) signoff-b1 > $(signoff_log)/releases.log 2>&1; status=$$?; \
+	{ $(MAKE) signoff-b2 > $(signoff_log)/releases.log 2>&1; status=$$?; \
 	  touch $(signoff_log)/releases.done; exit $$status; } & releases=$$!; \
-	$(MAKE) signoff-grade-b1 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-grade-b2 > $(signoff_log)/grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$releases || status=1; wait $$grade || status=1; \
-	grep -h '^SIGNOFF\|^grade-\|^eco-\|^b0-\|^b1-\|^revision_b1' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
+	grep -h '^SIGNOFF\|^grade-\|^eco-\|^b0-\|^b1-\|^b2-\|^revision_b' $(signoff_log)/releases.log $(signoff_log)/grade.log; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(signoff_log)/releases.log $(signoff_log)/grade.log; fi; exit $$status
-	$(MAKE) release-defs b1-lef $(if $(signoff_earlier),b0-lef grade-lef)
+	$(MAKE) release-defs b2-lef $(if $(signoff_earlier),b1-lef b0-lef grade-lef)
 
-.PHONY: signoff-releases signoff-grade signoff-b0 signoff-grade-b0 signoff-b1 signoff-grade-b1 release-defs
+.PHONY: signoff-releases signoff-grade signoff-b0 signoff-grade-b0 signoff-b1 signoff-grade-b1 signoff-b2 signoff-grade-b2 release-defs
 # One sign-off run at a time: each takes most of the memory at -j 8.
 signoff_one = mkdir -p $(signoff_log) && flock $(signoff_log)/signoff.lock signoff run
 signoff-releases: $(project_checks)
@@ -297,8 +297,16 @@ signoff-grade-b1: $(if $(signoff_earlier),signoff-grade-b0)
 	$(MAKE) grade-b1-checks
 	$(signoff_one) signoff/invermere_me_1200_b1.toml $(signoff_flags)
 
+signoff-b2: $(if $(signoff_earlier),signoff-b1)
+	$(MAKE) b2-checks
+	$(signoff_one) signoff/invermere_me_b2.toml $(signoff_flags)
+
+signoff-grade-b2: $(if $(signoff_earlier),signoff-grade-b1)
+	$(MAKE) grade-b2-checks
+	$(signoff_one) signoff/invermere_me_1200_b2.toml $(signoff_flags)
+
 # the earlier releases' final DEFs equal those that were signed off
-release-defs: eco-final grade-final b0-final grade-b0-final
+release-defs: eco-final grade-final b0-final grade-b0-final b1-final grade-b1-final
 	md5sum -c signoff/release_defs.md5
 
 # project checks on the final database
@@ -619,15 +627,15 @@ ci:
 	  > $(ci_dir)/grade_b0_design.log 2>&1 & grade=$$!; \
 	status=0; wait $$b0 || status=1; wait $$grade || status=1; \
 	tail -n 3 $(ci_dir)/b0_design.log $(ci_dir)/grade_b0_design.log; exit $$status
-	# revision B1 of both grades: the lock, the design description and the bench
-	$(MAKE) $(b1_vars) rev-sources
-	$(MAKE) $(grade_b1_vars) rev-sources
-	signoff run signoff/invermere_me_b1.toml --only lock,design,bench --out $(ci_dir)/b1_bench \
-	  > $(ci_dir)/b1_bench.log 2>&1 & b1=$$!; \
-	signoff run signoff/invermere_me_1200_b1.toml --only lock,design,bench --out $(ci_dir)/grade_b1_bench \
-	  > $(ci_dir)/grade_b1_bench.log 2>&1 & grade=$$!; \
-	status=0; wait $$b1 || status=1; wait $$grade || status=1; \
-	tail -n 3 $(ci_dir)/b1_bench.log $(ci_dir)/grade_b1_bench.log; exit $$status
+	# revision B2 of both grades: the lock, the design description and the bench
+	$(MAKE) $(b2_vars) rev-sources
+	$(MAKE) $(grade_b2_vars) rev-sources
+	signoff run signoff/invermere_me_b2.toml --only lock,design,bench --out $(ci_dir)/b2_bench \
+	  > $(ci_dir)/b2_bench.log 2>&1 & b2=$$!; \
+	signoff run signoff/invermere_me_1200_b2.toml --only lock,design,bench --out $(ci_dir)/grade_b2_bench \
+	  > $(ci_dir)/grade_b2_bench.log 2>&1 & grade=$$!; \
+	status=0; wait $$b2 || status=1; wait $$grade || status=1; \
+	tail -n 3 $(ci_dir)/b2_bench.log $(ci_dir)/grade_b2_bench.log; exit $$status
 	$(MAKE) $(flow_dir)/place_detail.v
 	$(call check_stage,place_detail,$(ci_dir)/place_detail)
 	$(call prove_equal,$(flow_dir)/place_detail.v,$(ci_dir)/equivalence,$(LANES))
@@ -899,8 +907,8 @@ grade_b0_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b0 rev_config=inver
 # The change, its detailed routing, a timing check in place of repair, and
 # the final stage run as a revision's four stages on B0's final database.
 # No cell is added, removed, moved or resized.
-b1_stages = rev_change=flow/revision_b1.tcl rev_route=flow/eco_route.tcl rev_repair=flow/revision_b1_timing.tcl \
-  rev_final=flow/revision_b1_final.tcl
+b1_stages = rev_change=flow/revision_b1.tcl rev_route=flow/eco_route.tcl rev_repair=flow/revision_timing.tcl \
+  rev_final=flow/revision_final.tcl
 b1_vars = rev_name=b1 rev_config=invermere_me_b1 rev_dir=$(build)/b1 rev_start=$(build)/b0/flow rev_start_stamp=$(build)/b0/flow/eco_final.sha \
   rev_patches="eco/rtl.patch b0/rtl.patch b1/rtl.patch" rev_tb_patches="eco/tb.patch b1/tb.patch" \
   rev_rtl_added="spare_group.sv spare_group_sync.sv version_bit_low.sv version_bit_high.sv" \
@@ -912,13 +920,50 @@ grade_b1_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b1 rev_config=inver
   sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
   figures_sources=$(grade_flow_dir)/power_sources.toml $(b1_stages)
 
-# The spare check of a B1 database takes the cells that the change uses from
-# its first stage's list, and every other spare cell must still be intact.
-.PHONY: rev-b1-spares
-rev-b1-spares: rev-final
+# revision B2: metal-only change of each grade's revision B1, in the same
+# four stages with a change of its own
+b2_stages = rev_change=flow/revision_b2.tcl rev_route=flow/eco_route.tcl rev_repair=flow/revision_timing.tcl \
+  rev_final=flow/revision_final.tcl
+b2_rtl_added = spare_group.sv spare_group_sync.sv spare_group_flops.sv version_bit_low.sv version_bit_high.sv
+b2_vars = rev_name=b2 rev_config=invermere_me_b2 rev_dir=$(build)/b2 rev_start=$(build)/b1/flow rev_start_stamp=$(build)/b1/flow/eco_final.sha \
+  rev_patches="eco/rtl.patch b0/rtl.patch b1/rtl.patch b2/rtl.patch" rev_tb_patches="eco/tb.patch b1/tb.patch b2/tb.patch" \
+  rev_rtl_added="$(b2_rtl_added)" figures_sources=$(flow_dir)/power_sources.toml $(b2_stages)
+grade_b2_vars = FLOW_THREADS=$(grade_threads) rev_name=grade_b2 rev_config=invermere_me_1200_b2 rev_dir=$(build)/grade_1200_b2 \
+  rev_start=$(build)/grade_1200_b1/flow rev_start_stamp=$(build)/grade_1200_b1/flow/eco_final.sha \
+  rev_patches="eco/rtl.patch grade_1200/rtl.patch b0/rtl.patch b1/rtl.patch b2/rtl.patch" rev_tb_patches="eco/tb.patch b1/tb.patch b2/tb.patch" \
+  rev_rtl_added="$(b2_rtl_added)" sdc_dir=constraints/grade_1200 grade_settings=flow/grade_1200.tcl core_period_ns=0.833 \
+  figures_sources=$(grade_flow_dir)/power_sources.toml $(b2_stages)
+
+.PHONY: b2-sources b2-synth b2-final b2-equiv b2-spares grade-b2-sources grade-b2-synth grade-b2-final grade-b2-equiv grade-b2-spares
+b2-sources:
+	$(MAKE) $(b2_vars) rev-sources
+b2-synth:
+	$(MAKE) $(b2_vars) rev-synth
+b2-final: b1-final
+	$(MAKE) $(b2_vars) rev-final
+b2-equiv: b2-final
+	$(MAKE) $(b2_vars) rev-two-step-equiv
+b2-spares: b2-final
+	$(MAKE) $(b2_vars) spare_version=4 rev-used-spares
+grade-b2-sources:
+	$(MAKE) $(grade_b2_vars) rev-sources
+grade-b2-synth:
+	$(MAKE) $(grade_b2_vars) rev-synth
+grade-b2-final: grade-b1-final
+	$(MAKE) $(grade_b2_vars) rev-final
+grade-b2-equiv: grade-b2-final
+	$(MAKE) $(grade_b2_vars) rev-two-step-equiv
+grade-b2-spares: grade-b2-final
+	$(MAKE) $(grade_b2_vars) spare_version=4 rev-used-spares
+
+# The spare check of a B1 or B2 database takes the cells that the change uses
+# from its first stage's list, and every other spare cell must still be intact.
+spare_version ?= 3
+.PHONY: rev-used-spares
+rev-used-spares: rev-final
 	mkdir -p $(rev_dir)/views
 	FLOW_OUT=$(abspath $(rev_flow)) SPARE_LIST=$(abspath $(rev_dir)/views/spare_cells.txt) \
-	  SPARE_USED=$(abspath $(rev_flow)/spare_use.txt) SPARE_VERSION=3 \
+	  SPARE_USED=$(abspath $(rev_flow)/spare_use.txt) SPARE_VERSION=$(spare_version) \
 	  $(call route_stage,flow/check_spares.tcl,$(rev_flow)/check_spares.log) > $(rev_flow)/check_spares.out 2>&1 \
 	  || { grep -h '^check_spares\|^FAIL\|rror' $(rev_flow)/check_spares.out; exit 1; }
 	grep -h '^check_spares\|^PASS\|^FAIL' $(rev_flow)/check_spares.out
@@ -933,7 +978,7 @@ b1-final: b0-final
 b1-equiv: b1-final
 	$(MAKE) $(b1_vars) rev-two-step-equiv
 b1-spares: b1-final
-	$(MAKE) $(b1_vars) rev-b1-spares
+	$(MAKE) $(b1_vars) rev-used-spares
 grade-b1-sources:
 	$(MAKE) $(grade_b1_vars) rev-sources
 grade-b1-synth:
@@ -943,7 +988,7 @@ grade-b1-final: grade-b0-final
 grade-b1-equiv: grade-b1-final
 	$(MAKE) $(grade_b1_vars) rev-two-step-equiv
 grade-b1-spares: grade-b1-final
-	$(MAKE) $(grade_b1_vars) rev-b1-spares
+	$(MAKE) $(grade_b1_vars) rev-used-spares
 
 .PHONY: b0-synth b0-final b0-checks b0-spares grade-b0-spares b0-metal-trial grade-b0-synth grade-b0-final grade-b0-checks grade-b0-metal-trial b0-lef
 b0-synth: eco-final
@@ -972,7 +1017,7 @@ grade-b0-checks: grade-b0-final
 # spare check with the cells that the change uses, and the bench's read
 # under rst_n
 b1_idcode := 34D45001
-b1_check_vars = rev_spare_check=rev-b1-spares rev_equiv_check=rev-two-step-equiv rev_idcode=$(b1_idcode)
+b1_check_vars = rev_spare_check=rev-used-spares rev_equiv_check=rev-two-step-equiv rev_idcode=$(b1_idcode)
 
 .PHONY: b1-checks grade-b1-checks b1-bench b1-lef
 b1-checks: b1-final $(flow_dir)/power_sources.toml b1-bench
@@ -1011,6 +1056,58 @@ b1-bench: $(check_cells)
 	grep -m 1 'MBIST_STATUS 0001000 after rst_n' $(b1_bench_dir)/grade_release_1_4.log
 	echo "b1-bench: the read under rst_n passes on revision B1 and fails on revision B0 in both grades"
 
+# revision B2's checks: the project's checks at the IDCODE 0x44D45001, the
+# spare check with the cells that B1 and B2 use, and the bench's two BIST
+# status runs
+b2_idcode := 44D45001
+b2_check_vars = rev_spare_check=rev-used-spares spare_version=4 rev_equiv_check=rev-two-step-equiv rev_idcode=$(b2_idcode)
+
+.PHONY: b2-checks grade-b2-checks b2-bench b2-lef
+b2-checks: b2-final $(flow_dir)/power_sources.toml b2-bench
+	$(MAKE) $(b2_vars) $(b2_check_vars) rev-checks
+grade-b2-checks: grade-b2-final
+	$(MAKE) $(grade_vars) $(grade_flow_dir)/power_sources.toml
+	$(MAKE) $(grade_b2_vars) $(b2_check_vars) rev-checks
+
+# The bench's two BIST status runs, the read across the end of a run under
+# rst_n and the TAP reset after a request, pass on B2's RTL of both grades
+# and on its synthesized netlist, and fail on release 1.5's RTL (B1).
+b2_bench_dir := $(build)/b2/bench
+b2_tests := bist_end_reset bist_request_trst
+b2-bench: $(check_cells)
+	$(MAKE) $(b2_vars) rev-synth
+	$(MAKE) $(grade_b2_vars) rev-sources
+	$(MAKE) $(b1_vars) rev-sources
+	$(MAKE) $(grade_b1_vars) rev-sources
+	mkdir -p $(b2_bench_dir)
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b2/rtl/*.sv $(call b1_bench,$(build)/b2) > $(b2_bench_dir)/rtl.f
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/grade_1200_b2/rtl/*.sv $(call b1_bench,$(build)/grade_1200_b2) \
+	  > $(b2_bench_dir)/grade_rtl.f
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b2/synth/invermere_me.v $(call b1_bench,$(build)/b2) > $(b2_bench_dir)/netlist.f
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/b1/rtl/*.sv $(call b1_bench,$(build)/b2) > $(b2_bench_dir)/release_1_5.f
+	printf '%s\n' $(check_cells) $(check_macros) $(build)/grade_1200_b1/rtl/*.sv $(call b1_bench,$(build)/b2) \
+	  > $(b2_bench_dir)/grade_release_1_5.f
+	for test in $(b2_tests); do \
+	  $(call check_simulate,$(b2_bench_dir)/rtl.f,invermere_me_tb,+test=$$test,$(b2_bench_dir)/rtl_$$test.log); \
+	  $(call check_simulate,$(b2_bench_dir)/rtl.f,invermere_me_tb,+test=$$test +faulty_macro=u_win_l1_b2,$(b2_bench_dir)/rtl_faulty_$$test.log); \
+	  $(call check_simulate,$(b2_bench_dir)/grade_rtl.f,invermere_me_tb,+test=$$test +period_ns=0.833,$(b2_bench_dir)/grade_rtl_$$test.log); \
+	  $(call check_simulate_netlist,$(b2_bench_dir)/netlist.f,invermere_me_tb,+test=$$test,$(b2_bench_dir)/netlist_$$test.log); \
+	  ! $(call check_simulate,$(b2_bench_dir)/release_1_5.f,invermere_me_tb,+test=$$test,$(b2_bench_dir)/release_1_5_$$test.log) \
+	    || exit 1; grep -m 1 "$$test.*MBIST_STATUS" $(b2_bench_dir)/release_1_5_$$test.log || exit 1; \
+	  ! $(call check_simulate,$(b2_bench_dir)/grade_release_1_5.f,invermere_me_tb,+test=$$test +period_ns=0.833,$(b2_bench_dir)/grade_release_1_5_$$test.log) \
+	    || exit 1; grep -m 1 "$$test.*MBIST_STATUS" $(b2_bench_dir)/grade_release_1_5_$$test.log || exit 1; \
+	done
+	grep -h '^BENCH\|^reads \|^trst_n ' $(b2_bench_dir)/rtl_*.log $(b2_bench_dir)/grade_rtl_*.log $(b2_bench_dir)/netlist_*.log
+	echo "b2-bench: both runs pass on revision B2 and fail on release 1.5 in both grades"
+
+# both B2 revisions keep release 1.2's abstract byte for byte
+b2-lef: eco-lef
+	$(MAKE) $(b2_vars) $(build)/b2/views/invermere_me.lef
+	$(MAKE) $(grade_b2_vars) $(build)/grade_1200_b2/views/invermere_me.lef
+	for revision in b2 grade_1200_b2; do \
+	  cmp $(eco_dir)/views/invermere_me.lef $(build)/$$revision/views/invermere_me.lef || exit 1; \
+	  echo "b2-lef: $$revision's abstract equals release 1.2's byte for byte"; done
+
 # both B1 revisions keep release 1.2's abstract byte for byte
 b1-lef: eco-lef
 	$(MAKE) $(b1_vars) $(build)/b1/views/invermere_me.lef
@@ -1029,6 +1126,6 @@ b0-lef: eco-lef
 
 clean:
 	rm -rf $(synth_dir) $(flow_dir) $(views_dir) $(views_damaged) $(ci_dir) $(checks_dir) $(power_dir) $(release_dir) $(eco_dir) $(grade_dir) \
-	  $(build)/b0 $(build)/grade_1200_b0 $(build)/b1 $(build)/grade_1200_b1
+	  $(build)/b0 $(build)/grade_1200_b0 $(build)/b1 $(build)/grade_1200_b1 $(build)/b2 $(build)/grade_1200_b2
 
 FORCE:

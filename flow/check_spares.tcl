@@ -195,14 +195,48 @@ if {[dict size $used]} {
 }
 
 # the done synchronizer: two flops of one group on the clk tree, scan pins
-# on the group's tie-low net, the first fed from the TAP side's synchronizer
+# on the group's tie-low net, the first fed from the TAP side's synchronizer,
+# or from the flop of tck that returns its copy where one is listed,
 # through buffers or inverters at most, and feeding the second alone
 set sync_faults {}
 set sync_flops [dict create]
+set sync_source {u_sync_bist_done.stage2_q$*}
+set sync_source_name u_sync_bist_done.stage2_q
 dict for {name role} $used {
   if {[regexp {^synchronizer_(first|second)$} $role -> stage]} {
     dict set sync_flops $stage [$block findInst $name]
   }
+  if {$role eq "done_returned"} {
+    set sync_source $name
+    set sync_source_name $name
+  }
+}
+
+# the flops of done_shown and of the returned copy: on the clk and the tck
+# tree, with their scan pins on their group's tie-low net
+set shown_faults {}
+set shown_flops {}
+dict for {name role} $used {
+  if {$role ni {done_shown done_returned}} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lappend shown_flops $name
+  set branch [expr {$role eq "done_shown" ? "clk" : "tck"}]
+  if {[lindex [flop_branch $inst] 0] ne $branch} {
+    lappend shown_faults "$name is not on the $branch tree"
+  }
+  regexp {^(spare_[^.]+)\.} $name -> group
+  foreach pin {SE SI} {
+    lassign [net_driver [[pin_of $inst $pin] getNet]] kind driver
+    if {$kind ne "pin" || [plain [[$driver getInst] getName]] ne "$group.u_tie_low"} {
+      lappend shown_faults "$name/$pin is not on $group's tie-low net"
+    }
+  }
+}
+if {[llength $shown_flops]} {
+  verdict shown_flops [expr {[llength $shown_faults] == 0 && [llength $shown_flops] == 2}] \
+    [expr {[llength $shown_faults] ? [join $shown_faults {; }] : "[join $shown_flops { and }] are on the clk and tck trees with their scan pins tied low"}]
 }
 if {[dict size $sync_flops]} {
   if {[dict size $sync_flops] != 2} {
@@ -234,7 +268,7 @@ if {[dict size $sync_flops]} {
         break
       }
       set inst [$driver getInst]
-      if {[string match {u_sync_bist_done.stage2_q$*} [plain [$inst getName]]]} {
+      if {[string match $sync_source [plain [$inst getName]]]} {
         set source $inst
         break
       }
@@ -244,11 +278,11 @@ if {[dict size $sync_flops]} {
       set net [[single_input $inst] getNet]
     }
     if {$source eq ""} {
-      lappend sync_faults "[plain [$first getName]]/D does not come from u_sync_bist_done.stage2_q"
+      lappend sync_faults "[plain [$first getName]]/D does not come from $sync_source_name"
     }
   }
   verdict synchronizer [expr {[llength $sync_faults] == 0}] \
-    [expr {[llength $sync_faults] ? [join $sync_faults {; }] : "[plain [$first getName]] takes u_sync_bist_done.stage2_q into clk and feeds [plain [$second getName]] alone, both with their scan pins tied low"}]
+    [expr {[llength $sync_faults] ? [join $sync_faults {; }] : "[plain [$first getName]] takes $sync_source_name into clk and feeds [plain [$second getName]] alone, both with their scan pins tied low"}]
 }
 verdict groups_placed [expr {[llength $place_faults] == 0}] \
   [expr {[llength $place_faults] ? [join [lrange $place_faults 0 4] {; }] : "every spare cell is placed"}]

@@ -39,8 +39,8 @@ proc worst_through {pins scene kind} {
 
 set failures {}
 set channel [open $out_dir/timing.txt w]
-puts $channel [format "%-8s %-3s %9s %9s %10s %10s %9s %9s %10s %10s" mode corner setup_b0 setup_b1 tns_b0 tns_b1 \
-  hold_b0 hold_b1 new_setup new_hold]
+puts $channel [format "%-8s %-3s %9s %9s %10s %10s %9s %9s %10s %10s" mode corner setup_start setup tns_start tns \
+  hold_start hold new_setup new_hold]
 foreach mode $modes {
   foreach corner $corners {
     set scene ${mode}_$corner
@@ -53,7 +53,7 @@ foreach mode $modes {
     set line [format "%-8s %-3s %9.1f %9.1f %10.1f %10.1f %9.1f %9.1f %10s %10s" $mode $corner $setup_before $setup \
       $total_before $total $hold_before $hold $new_setup $new_hold]
     puts $channel $line
-    puts "revision_b1_timing: $line"
+    puts "revision_timing: $line"
     if {$setup < $setup_before - $tolerance || $hold < $hold_before - $tolerance} {
       lappend failures "$scene falls below the start"
     }
@@ -67,7 +67,7 @@ foreach mode $modes {
 close $channel
 
 if {[llength $failures]} {
-  error "revision_b1_timing: [join $failures {; }]"
+  error "revision_timing: [join $failures {; }]"
 }
-puts "revision_b1_timing: every mode within $tolerance ps of the start, every new path met"
+puts "revision_timing: every mode within $tolerance ps of the start, every new path met"
 save_stage eco_repair

@@ -33,22 +33,22 @@ set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [walk_chain $chain] elements lockups status
   if {$status ne "ok"} {
-    error "revision_b1_final: chain $chain: $status"
+    error "revision_final: chain $chain: $status"
   }
   lappend lengths [llength [lsearch -all -index 0 $elements flop]]
 }
 
 set spares [file_lines $out_dir/spare_use.txt]
-puts "revision_b1_final: [llength $spares] spare cells in use"
+puts "revision_final: [llength $spares] spare cells in use"
 foreach line $spares {
-  puts "revision_b1_final:   $line"
+  puts "revision_final:   $line"
 }
-puts "revision_b1_final: [llength [file_lines $out_dir/rewired.txt]] pins rewired (rewired.txt)"
-puts "revision_b1_final: [llength [file_lines $out_dir/rerouted_functional_eco.txt]] nets routed again"
-puts "revision_b1_final: global route overflow [count_matches $out_dir/congestion_functional_eco.rpt {violation type}] gcell edges"
-puts "revision_b1_final: routing violations [count_matches $out_dir/eco_route_drc.rpt {violation type}]"
-puts "revision_b1_final: chain lengths [lsort -integer -unique $lengths] ($lengths)"
-puts "revision_b1_final: worst slack in ps, start and revision, and of the paths through the spare cells in use"
+puts "revision_final: [llength [file_lines $out_dir/rewired.txt]] pins rewired (rewired.txt)"
+puts "revision_final: [llength [file_lines $out_dir/rerouted_functional_eco.txt]] nets routed again"
+puts "revision_final: global route overflow [count_matches $out_dir/congestion_functional_eco.rpt {violation type}] gcell edges"
+puts "revision_final: routing violations [count_matches $out_dir/eco_route_drc.rpt {violation type}]"
+puts "revision_final: chain lengths [lsort -integer -unique $lengths] ($lengths)"
+puts "revision_final: worst slack in ps, start and revision, and of the paths through the spare cells in use"
 foreach line [file_lines $out_dir/timing.txt] {
-  puts "revision_b1_final:   $line"
+  puts "revision_final:   $line"
 }

@@ -1,0 +1,109 @@
+# Revision B2 of the 1.2 GHz grade: a metal-only repair of its revision B1
+# (build/grade_1200_b2/flow) with B0's spare cells, and the IDCODE version 4.
+# The bump sources are the same M9 strap points as release 1.2's.
+include = ["signoff/invermere_me_1200_b2.limits.toml", "signoff/power_sources.toml"]
+design = "b2/design_1200.json"
+
+[files]
+synth = "build/grade_1200_b2/synth/invermere_me.v"
+def = "build/grade_1200_b2/flow/final.def"
+gds = "build/grade_1200_b2/flow/invermere_me.gds"
+
+# modes, each held by case analysis on the mode registers, and all but
+# shift on scan_en
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1200/func.sdc"]
+
+# Shift is read with scan_en free, so that scan_en is timed to every scan
+# flop and clock gate, and the TAP's data shift gate is held open.
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1200/shift.sdc"]
+vars = { free_scan_enable = "1", tap_gate_open = "1" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/grade_1200/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/grade_1200/mbist.sdc"]
+
+# macros
+# The kit ships no model for the fakeram7 macros, and its fakeram_256x64 model
+# merges writes into the old word, so the testbench models stand in for all three.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the shifted bit for half a cycle where a chain passes between clock branches"
+
+[[allow]]
+what = "latch"
+names = ["spare_*.u_lockup"]
+reason = "each spare group holds one lockup latch for a later metal fix that stitches a flop onto a chain across a clock branch; its inputs are tied low and its output is open"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req", "u_mbist.bist_done", "spare_g27.u_flop_0", "spare_g27.u_flop_1", "u_mbist.bist_active", "bist_fail_any", "u_ring.req", "u_ring.ack", "u_ring.lambda_loaded", "u_fill.win_loaded", "u_rst_stage_core.rst", "u_intake.job_error"]
+reason = "single bits that change once per handshake or event, each from a flop through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_lambda", "u_ring.cross_qp", "u_ring.cross_data"]
+reason = "the ring's write is held from before the request rises until the acknowledge returns, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.cycles", "u_mbist.bist_pass", "u_mbist.fail"]
+reason = "the TAP captures BIST status only while its synchronized copy of done_shown is high. done_shown changes only once that copy, returned into clk through a synchronizer, equals it, and a run, which clears and counts the status, starts only while done_shown and the returned copy both read low, so the copy in the TAP has taken the fall and stays low until done rises at the end of the run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func", "mbist"]
+reason = "each reset is sampled by its own reset_sync in its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives each reset straight from its pin through the reset_sync bypass"
+
+[[crossing]]
+scheme = "other"
+from = ["win_valid", "win_addr", "win_last", "win_data", "job_valid", "job_last", "job_data", "res_ready", "ring_in_valid", "ring_in_data", "ring_out_ready"]
+modes = ["shift"]
+reason = "shift is read with scan_en free to time scan_en itself, but the tester holds scan_en high and every functional input steady while shifting, so the port registers take their scan inputs and never these ports"
+
+# committed copies of generated files
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/grade_1200/flow/power_sources.toml"
+
+# a metal-only revision keeps every cell of its start where it stands,
+# fill included, and changes only the wiring; the goals of no cell added,
+# removed, moved or resized are the revision's limits
+[frozen]
+start = "build/grade_1200_b1/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
