@@ -21,7 +21,8 @@ The instruction register captures 0101. Test-Logic-Reset selects IDCODE.
 ======  ============  ======  ====================================================
 code    instruction   length  data register
 ======  ============  ======  ====================================================
-0001    IDCODE        32      captures 0x34D45001 in revision B1,
+0001    IDCODE        32      captures 0x44D45001 in revision B2,
+                              0x34D45001 in revision B1,
                               0x24D45001 in release 1.2 and revision B0,
                               0x14D45001 in release 1.1
 1000    MBIST_CTRL    1       captures the request, and an update of 1 requests
@@ -31,14 +32,15 @@ code    instruction   length  data register
 other   BYPASS        1       captures 0
 ======  ============  ======  ====================================================
 
-The IDCODE's version field, bits 31:28, is 3 in revision B1, 2 in
-release 1.2 and revision B0, and 1 in release 1.1, and tells them apart.
+The IDCODE's version field, bits 31:28, is 4 in revision B2, 3 in
+revision B1, 2 in release 1.2 and revision B0, and 1 in release 1.1, and
+tells them apart.
 The other bits are the same in every release: the part number 0x4D45 in bits 27:12, as in the ring's ID
 register, zero in bits 11:1 and the 1 in bit 0 that IEEE 1149.1 requires.
 
 Both grades report the same IDCODE in each revision, 0x24D45001 in
-release 1.2, the grade's release 1.3 and revision B0, and 0x34D45001 in
-revision B1. The block's IDCODE names its function and registers, which
+release 1.2, the grade's release 1.3 and revision B0, 0x34D45001 in
+revision B1 and 0x44D45001 in revision B2. The block's IDCODE names its function and registers, which
 the grade keeps. The grade of the part is named by the
 SoC's own IDCODE.
 
@@ -51,20 +53,22 @@ layers alone can set. Bits 27:0 stay constants of the RTL. Each pair is a
 tie-low and a tie-high cell side by side, and the bit's net is on one of
 them:
 
-=====  =======================  ==============================================  ========  ========
-bit    instance                 cells                                           B0 value  B1 value
-=====  =======================  ==============================================  ========  ========
-28     ``u_tap.u_version_28``   ``u_low`` (TIELOx1), ``u_high`` (TIEHIx1)       0         1
-29     ``u_tap.u_version_29``   as bit 28                                       1         1
-30     ``u_tap.u_version_30``   as bit 28                                       0         0
-31     ``u_tap.u_version_31``   as bit 28                                       0         0
-=====  =======================  ==============================================  ========  ========
+=====  =======================  ==============================================  ========  ========  ========
+bit    instance                 cells                                           B0 value  B1 value  B2 value
+=====  =======================  ==============================================  ========  ========  ========
+28     ``u_tap.u_version_28``   ``u_low`` (TIELOx1), ``u_high`` (TIEHIx1)       0         1         0
+29     ``u_tap.u_version_29``   as bit 28                                       1         1         0
+30     ``u_tap.u_version_30``   as bit 28                                       0         0         1
+31     ``u_tap.u_version_31``   as bit 28                                       0         0         0
+=====  =======================  ==============================================  ========  ========  ========
 
 Revision B0 reads 2, release 1.2's value, in both grades, because its
 function is release 1.2's. A metal-only revision changes the value by
 moving a bit's net from one cell of its pair to the other, with no change
 in the base layers. Revision B1 moves bit 28 to its tie-high cell, which
-gives the version 3 and the IDCODE 0x34D45001. The field is
+gives the version 3 and the IDCODE 0x34D45001. Revision B2 moves bits 28
+and 29 to their tie-low cells and bit 30 to its tie-high cell, which gives
+the version 4 and the IDCODE 0x44D45001. The field is
 captured with the rest of the IDCODE and leaves ``tdo`` last, after bits
 27:0.
 
@@ -86,18 +90,19 @@ Fail bits 0 to 11 belong to ``u_win_l0_b0`` to ``u_win_l0_b3``,
 ``u_win_l1_b0`` to ``u_win_l1_b3``, ``u_tgt``, ``u_cur_0``, ``u_cur_1``
 and ``u_prm``.
 
-The running bit has its own synchronizer into ``tck`` and is always
-valid. The other fields are captured only while the TAP's synchronized
-copy of done is high, and read as zero otherwise. From revision B1 on, the
-controller changes them only while that copy reads low, which it sees
-through a synchronizer back into ``clk``: done falls first, on ``rst_n``
-or when a new request is seen, and a run, which clears the fields and
-counts, starts only once the copy has fallen. A read therefore gives the
-whole result or zero. Earlier revisions clear the fields together with
-done, so a read whose capture comes within two ``tck`` cycles after an
-``rst_n`` can give done 1 with the other fields cleared (0x0001000). A completed run with no fault reads done 1, pass 1, fail 0
-and a cycle count of 2,564 (0xA04), which is within the 4,000 cycles
-allowed.
+The running bit has its own synchronizer into ``tck`` and is always valid.
+The other fields are captured only while the TAP's synchronized copy of
+the controller's ``done_shown`` is high, and read as zero otherwise.
+``done_shown`` follows done, but is low while a new request waits to
+start, and it changes only after its last change has come back from the
+TAP through a synchronizer into ``clk``. A run, which clears the fields
+and counts, starts only once its fall has come back. From revision B2 on,
+a read therefore gives the whole result or zero, with ``tck`` at any speed
+or stopped. Revisions B0 and B1 can give done 1 with fields that are
+cleared or counting when ``rst_n`` falls close to the capture or to the
+end of a run (Invermere-ME specification, sections Release 1.5 and Release
+1.6). A completed run with no fault reads done 1, pass 1, fail 0 and a
+cycle count of 2,564 (0xA04), which is within the 4,000 cycles allowed.
 
 Running BIST
 ------------
@@ -196,17 +201,21 @@ cannot be read through the TAP, because done is 0. The ring's BIST failed
 bit still shows them.
 
 ``rst_n`` during a run also stops BIST and clears its results: done and
-the ring's BIST failed bit clear, and MBIST_STATUS reads 0 once the TAP's
-copy of done has fallen. The request held in MBIST_CTRL then starts a new
-run once the core is idle again, so the request should be withdrawn first
-when a stopped run is not wanted.
+the ring's BIST done and failed bits clear, and MBIST_STATUS reads 0 once
+``done_shown``'s fall has reached the TAP. The request held in MBIST_CTRL
+then starts a new run once the core is idle again, so the request should
+be withdrawn first when a stopped run is not wanted.
 
 Results hold until the next start or ``rst_n``. A new run needs the
 request to be written 0 and then 1, or an ``rst_n`` with the request held,
-because a finished controller waits for the request to fall. From revision
-B1 on, the run starts only once the TAP's copy of done has fallen, which
-takes two ``tck`` edges after done falls, so ``tck`` must keep running
-after the request.
+because a finished controller waits for the request to fall. While the
+request waits to start, MBIST_STATUS reads 0, and a request withdrawn in
+that time, by a write of 0 or a TAP reset, leaves the results as they
+were, which then read again, and no run. The run starts only once the
+TAP has taken ``done_shown``'s fall and it has come back into ``clk``,
+which takes three ``tck`` edges and two ``clk`` edges, so ``tck`` must keep
+running after the request, and after an ``rst_n`` that a request is held
+through.
 
 After BIST
 ----------

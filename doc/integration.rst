@@ -239,14 +239,16 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[n]`` to ``scan_out[n]``, of lengths
-equal to within two flops. In release 1.1 they hold 13 chains of 865
-flops and 3 of 864, with 463 lockup latches. Every functional flop is on a chain
+equal to within two flops. In release 1.1 they hold 13 chains of 865 flops
+and 3 of 864, with 463 lockup latches. Every functional flop is on a chain
 except the first stages of the synchronizers, the two test-mode
-synchronizers and the flops of the ``tck`` domain. Chains are ordered by
-clock branch (one clock gate's bank, or the ungated registers of a clock)
-and then by placement. A DLLx1 lockup latch stands wherever a chain passes
-from one branch to another. Each takes the clock of the flop ahead of it
-and is open while that clock is low, so it adds no shift cycle.
+synchronizers, the flops of the ``tck`` domain and the spare flops that a
+metal-only revision takes (two from revision B1 on, four from B2 on).
+Chains are ordered by clock branch (one clock gate's bank, or the ungated
+registers of a clock) and then by placement. A DLLx1 lockup latch stands
+wherever a chain passes from one branch to another. Each takes the clock
+of the flop ahead of it and is open while that clock is low, so it adds no
+shift cycle.
 
 Every scan flop is an SDFH cell, whose only output is QN, so every flop
 inverts the bit it passes on and a lockup latch does not. A chain with an
@@ -388,16 +390,17 @@ definition names no spare cell.
 A metal-only fix
 ~~~~~~~~~~~~~~~~
 
-A fix made on B0 in the metal layers is a revision B1. It adds, removes,
-moves and resizes no cell. A cell is taken from the group nearest the
-logic that changes, its input pins move from the group's tie-low net onto
-the nets they need, and its output net gains the loads. The tie-high cell
-gives a constant one. A spare flop takes its clock from the nearest
-``clk`` leaf. A flop that must be scanned joins a chain through its
-group's lockup latch, and B1's scan chain definition then gives the
-chain's new length and inversion parity. The version field changes by
-moving at least one bit's net onto the other cell of its pair
-(Invermere-ME BIST and TAP usage note, section Version field).
+A fix made on B0 in the metal layers is a revision B1, and one made on B1
+a revision B2. Such a fix adds, removes, moves and resizes no cell. A cell
+is taken from the group nearest the logic that changes, its input pins
+move from the group's tie-low net onto the nets they need, and its output
+net gains the loads. The tie-high cell gives a constant one. A spare flop
+takes its clock from the nearest leaf of its clock's tree. A flop that
+must be scanned joins a chain through its group's lockup latch, and the
+revision's scan chain definition then gives the chain's new length and
+inversion parity. The version field changes by moving at least one bit's
+net onto the other cell of its pair (Invermere-ME BIST and TAP usage note,
+section Version field).
 
 Release 1.5 is such a revision of both grades (``invermere_me_b1`` and
 ``invermere_me_1200_b1``). It takes 25 cells of ``spare_g27`` and
@@ -408,6 +411,16 @@ bit 28 moved to its tie-high cell gives IDCODE 0x34D45001. Its views, in
 ``build/b1/views`` and ``build/grade_1200_b1/views``, replace B0's as a
 whole set, and its ``spare_cells.txt`` lists every spare cell, in use or
 not.
+
+Release 1.6 is revision B2 of both grades (``invermere_me_b2`` and
+``invermere_me_1200_b2``), made in the same way on B1's database. It takes
+14 more cells, from ``spare_g27``, ``spare_g28`` and one or two farther
+groups, among them ``spare_g27``'s two flops, one of ``clk`` and one of
+``tck``, which have no reset and keep their scan inputs tied low, so the
+chains again keep their lengths. Bits 28 and 29 on their tie-low cells and
+bit 30 on its tie-high cell give IDCODE 0x44D45001. Its views, in
+``build/b2/views`` and ``build/grade_1200_b2/views``, replace B1's as a
+whole set.
 
 Rebuilding a release
 --------------------

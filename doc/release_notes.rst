@@ -8,6 +8,9 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
+1.6      f9e00dd  revision B2 of both grades: the     ``SIGNOFF PASS`` for both
+                  BIST status handshake completed     revisions, run
+                  in the metal layers alone           ``release_1_6``
 1.5      4e0fc8c  revision B1 of both grades: the     ``SIGNOFF PASS`` for both
                   BIST status read mended in the      revisions, runs
                   metal layers alone, and shift       ``b1_record`` and
@@ -38,6 +41,35 @@ hold ECO, the hand-off views and their check, the project's own checks, and
 release run from a fresh clone (its run record). Only the ``SIGNOFF PASS``
 of the ``signoff`` command counts as signed off.
 
+Release 1.6
+-----------
+
+Release 1.6 is revision B2 of both grades, ``invermere_me_b2`` on revision
+B1's routed database and ``invermere_me_1200_b2`` on the grade's, made in
+the metal layers alone with B0's spare cells. It mends two faults of
+release 1.5:
+
+* MBIST_STATUS could read done 1 with pass 0, no fail bit and a small
+  cycle count when ``rst_n`` fell just after the read's first ``tck``
+  edge at the end of a run with the request held, because a held request
+  could start a new run while the TAP was still taking done's rise. The
+  TAP now reads ``done_shown``, which changes only after the TAP has taken
+  and returned its last change, and a run starts only once its fall has
+  come back.
+* A TAP reset within the wait between a request and its start left no run
+  and no results, because a request seen while idle cleared done. Done
+  now clears only at the start, and while a request waits MBIST_STATUS
+  reads 0 and the results come back if the request is withdrawn.
+
+The IDCODE is 0x44D45001 (version 4). No cell is added, removed, moved or
+resized, and the abstract is release 1.2's. The revision's RTL is B1's
+with ``b2/rtl.patch`` applied last, and its bench B1's with
+``b2/tb.patch``. ``make signoff`` builds all nine configurations and
+signs off the two B2 revisions; B1's checks and ``b1-bench`` run only with
+``signoff_earlier=1``. The design and checks are in the specification
+(section Release 1.6: revision B2), and the steps and figures in the run
+record of release 1.6.
+
 Release 1.5
 -----------
 
@@ -66,6 +98,51 @@ signs off the two B1 revisions; revision B0's metal-only trials
 and last ran in the release run of release 1.4 at commit 8a5f63a. The
 design and checks are in the specification (section Release 1.5:
 revision B1), and the steps and figures in the run record of release 1.5.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are revision B1. Timing, power and IR are sign-off's, with
+extracted parasitics and 5% OCV, from runs ``b1_record`` and
+``grade_b1_record`` on the working build at commit 4e0fc8c; the other
+figures are from the project's checks of run ``b1_stage`` (``make signoff``
+in the same build at commit 63bcb46, whose build inputs equal 4e0fc8c's).
+The slack against B0 compares every mode at SS and FF with B0's databases
+read the same way, with ``scan_en`` free in shift (run ``b0_scan_en``).
+
+=====================================  =======================  ===========================  ===========================
+target                                 limit                    B1, 1.06 GHz                 B1, 1.2 GHz
+                                                                (``invermere_me_b1``)        (``invermere_me_1200_b1``)
+=====================================  =======================  ===========================  ===========================
+setup at SS, func, capture, mbist      943 ps (1.2 GHz 833 ps)  +86.7 ps                     +57.4 ps
+setup at SS, shift                     10 ns                    +220.5 ps                    +246.4 ps
+hold at SS, every mode                 0 ps                     +22.7 ps                     +20.0 ps
+hold at FF, every mode                 0 ps                     +8.1 ps                      +7.7 ps
+slack against B0                       at most 2 ps lost        1.0 ps (setup, shift SS)     none lost
+``scan_en`` inside, SS                 5.972 ns                 0.99 ns used                 0.92 ns used
+``scan_en`` hold at FF                 0 ps                     +45.4 ps                     +16.6 ps
+MBIST_STATUS under ``rst_n``           the result or zero       the result or zero           the result or zero
+IDCODE                                 0x34D45001               0x34D45001                   0x34D45001
+cells added, removed, moved, resized   none                     0, 0, 0, 0                   0, 0, 0, 0
+base layers                            B0's                     kept                         kept
+spare cells in use, pins rewired                                25, 78                       25, 81
+nets routed again                                               53 (sign-off counts 52)      53 (sign-off counts 52)
+utilization                            53%                      52.78%                       52.96%
+SLVT share                             at most 32% of cells     11.75%, as B0                21.50%, as B0
+static IR drop, VDD                    2.4% [#ir15]_              2.22%                        1.76%
+static IR drop, VSS                    2.4%                     1.88%                        1.48%
+scan chain lengths, 16 chains          equal within 2 flops     865 to 867, 463 lockups      865 to 866, 463 lockups
+memory BIST through the TAP            4,000 core cycles        2,564                        2,564
+32x32 step with three lanes            192 lane cycles          192                          192
+throughput, sustained workload         0.86 jobs/us (1.2 GHz)   0.769 jobs/us                0.870 jobs/us
+DRC, LVS, routing                      clean                    passed, LVS 7 of 7           passed, LVS 7 of 7
+abstract (LEF)                         release 1.2's            equal, byte for byte         equal, byte for byte
+cells placed                           about 50,000 (estimate)  81,844                       82,584
+die                                    at most 55,554 um2       55,554 um2                   55,554 um2
+=====================================  =======================  ===========================  ===========================
+
+.. [#ir15] At the busy power over sign-off's window: 103.4 mW at 1.06 GHz
+   and 117.0 mW at 1.2 GHz.
 
 Release 1.4
 -----------

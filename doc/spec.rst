@@ -932,12 +932,17 @@ Production test
 ---------------
 
 Full scan replaces every functional flop but the first stages of the
-synchronizers, the two test-mode synchronizers and the flops of the
-``tck`` domain. The chains are stitched after global placement, ordered
-by clock branch and then by placement, and cut into 16 chains of lengths
-equal to within two flops, with lockup latches between branches as given
-in section Clock gating. The chains and their use are described in the
-Invermere-ME integration notes, section Scan.
+synchronizers, the two test-mode synchronizers, the flops of the ``tck``
+domain and the spare flops taken by the metal-only revisions: the two of
+``spare_g28``, which synchronize the TAP's copy of BIST done into ``clk``
+from revision B1 on, and the two of ``spare_g27``, which hold
+``done_shown`` and the copy returned from the TAP from revision B2 on.
+These have no reset and keep their scan inputs tied low, so no chain
+reaches them or the gates that feed them. The chains are stitched after
+global placement, ordered by clock branch and then by placement, and cut
+into 16 chains of lengths equal to within two flops, with lockup latches
+between branches as given in section Clock gating. The chains and their
+use are described in the Invermere-ME integration notes, section Scan.
 
 Floorplan
 ---------
@@ -1772,11 +1777,13 @@ TAP's copy reads 0:
   while BIST runs or is done, so it clears on ``rst_n``, which no longer
   clears the fail bits, and still shows an abandoned run's fails.
 
-A read therefore gives the whole result or zero, with ``tck`` at any speed
-or stopped. A new run starts two ``tck`` edges and two ``clk`` edges after
-done falls, later than before only when done was set, so ``tck`` must run
-after a request. The first run after ``rst_n`` takes 2,564 cycles as
-before. The fields have no reset and read as zero until the first run.
+A low ``done_seen`` only shows that the TAP's copy read low two ``clk``
+edges earlier, so in B1 a clear of done that follows its rise by less than
+the round trip, with a request held, can still start a run while a one is
+on its way to the TAP, and a request withdrawn before its start leaves
+done cleared with no run. Revision B2 closes both (section Release 1.6:
+revision B2). The first run after ``rst_n`` takes 2,564 cycles as before.
+The fields have no reset and read as zero until the first run.
 
 Metal change
 ~~~~~~~~~~~~
@@ -1840,3 +1847,130 @@ The direct proof of the final netlist against B1's RTL, guided by the
 stages of B1's own synthesis, ran out of its 1,200 s undecided, because the
 metal-only netlist keeps B0's gates where the new synthesis restructured
 logic far from the change.
+
+Release 1.6: revision B2
+------------------------
+
+Revision B2 completes the mend of the BIST status read and is made in the
+metal layers alone, with revision B0's spare cells, on each grade's B1
+database. No cell is added, removed, moved or resized, the fill and the
+base layers stay as they are, and the ports, abstract and timing targets
+are B1's. The IDCODE version is 4 (0x44D45001).
+
+=========================  ========================================  ==========================
+configuration              start                                     build folder
+=========================  ========================================  ==========================
+``invermere_me_b2``        revision B1, ``build/b1``                 ``build/b2``
+``invermere_me_1200_b2``   the grade's B1, ``build/grade_1200_b1``   ``build/grade_1200_b2``
+=========================  ========================================  ==========================
+
+BIST status
+~~~~~~~~~~~
+
+The TAP no longer reads done itself. It synchronizes ``done_shown``, a
+register of ``clk`` held in the first flop of ``spare_g27``, and captures
+MBIST_STATUS's fields only while its copy (``u_sync_bist_done``) is
+high. The second flop of ``spare_g27``, clocked by ``tck``, registers that
+copy, and ``spare_g28`` brings it back into ``clk`` as ``done_seen``, so one
+flop alone feeds each synchronizer. The two form a four-phase handshake:
+
+* ``done_shown`` takes a new value only when ``done_seen`` equals it, so
+  it can rise only while ``done_seen`` is low and fall only while it is
+  high, and every change reaches the TAP and returns before the next,
+* its target is done, except while a request waits to start (a request
+  seen with the core idle, or the two cycles of closed ports before the
+  start), when it is 0,
+* the controller arms only while ``done_shown`` and ``done_seen`` are both
+  low, so the TAP's copy has taken the fall and stays low until done
+  rises at the end of the run,
+* done clears on ``rst_n`` or as the controller enters RUN, no longer
+  when a request is seen,
+* the returned copy is held high in Test-Logic-Reset, where nothing is
+  captured, so ``done_shown``, which has no reset, settles to 0 once the
+  TAP is clocked after the ``trst_n`` and ``rst_n`` of power-up.
+
+The fields change only from the start until done rises, and only while the
+TAP's copy is low, so a read gives the whole result or zero with ``tck``
+at any speed or stopped. A request waiting to start hides the results, and
+if it is withdrawn before the start (MBIST_CTRL written 0, or a TAP
+reset), ``done_shown`` rises again and the last results read as before,
+with the ring's BIST done bit set throughout. After ``rst_n``,
+MBIST_STATUS reads 0 once ``done_shown`` has fallen and the TAP's copy has
+followed. When done rose less than a round trip through the two
+synchronizers before ``rst_n``, ``done_shown`` first waits for that rise
+to come back, so this takes up to two round trips. A request held through
+``rst_n``, like any new request, starts its run only after the fall has
+come back, so ``tck`` must run after a request. With ``tck`` at 20 ns, a
+TAP reset 66 ``clk`` cycles or more after the request's update edge meets
+a started run at 1.06 GHz, and 75 at 1.2 GHz (46 and 51 in B1). The run
+takes 2,564 cycles.
+
+Metal change
+~~~~~~~~~~~~
+
+``flow/revision_b2.tcl`` starts from B1's final database. It finds B1's
+spare cells by the roles listed in B1's ``spare_use.txt`` and the other
+nets by their registers. Before routing it computes every changed
+register's next state on words of 65,536 patterns and stops unless it
+equals the intended change, written in terms of the start's nets. The
+request term that it takes from the start, ``arm_wait``'s old input, holds
+the reset, so B2's RTL gates ``request_seen`` with the reset too. The
+equivalence proof compares the result with B2's RTL. The changes:
+
+==============================  ===========================================
+register or pin                 new input, from spare gates
+==============================  ===========================================
+``spare_g27.u_flop_0``          ``done_shown``'s next state, MAJ(``done_shown``,
+                                target, !``done_seen``) as an OAI22 of the
+                                complements (an OAI22, a NAND2, two NOR2
+                                and two inverters)
+``state``, ``quiesce``,         B1's request block now reads
+``arm_wait``                    ``done_seen`` OR ``done_shown`` (a NAND2 and an
+                                inverter)
+``bist_done``                   B1's keep term reads the controller entering
+                                RUN in place of the request seen
+``u_sync_bist_done`` stage 1    ``done_shown`` in place of done
+``spare_g27.u_flop_1``          NOR(TAP's copy, Test-Logic-Reset), clocked
+                                by ``tck`` (two NAND2 and two NOR2 on the
+                                TAP's state)
+``spare_g28.u_flop_0``          that flop's output in place of the TAP's copy
+``u_tap.u_version_28`` to       bits 28 and 29 move to their tie-low cells
+``u_version_30``                and bit 30 to its tie-high cell
+==============================  ===========================================
+
+A two-input gate may be built from a larger spare gate with its other
+inputs left on the tie-low net, and an inverter from a NOR2. The flop of
+``done_shown`` is clocked from the nearest ``clk`` leaf and the other from
+the ``tck`` net of the TAP's synchronizer, and both keep their scan
+inputs on their group's tie-low net, so the chains keep their lengths. B2's
+``spare_use.txt`` lists B1's 25 cells and B2's 12.
+
+Checks
+~~~~~~
+
+=============================  ================================================
+check                          what it holds
+=============================  ================================================
+bench (``make b2-bench``)      the tap run reads MBIST_STATUS with its first
+                               ``tck`` edge moved across the end of a run and
+                               ``rst_n`` 1 ns after it, with the request held,
+                               and applies ``trst_n`` at every ``clk`` cycle
+                               from a request's update to past its start. Each
+                               read must be the whole result or zero, and each
+                               TAP reset must leave either no run and the
+                               results held or an abandoned run. Both runs
+                               fail on B1's RTL of both grades and pass on
+                               B2's RTL and synthesized netlist.
+equivalence                    B2's synthesized netlist against B2's RTL, and
+                               the final netlist against that synthesized
+                               netlist (``make b2-equiv``)
+sign-off, frozen               ports, pins, pin order, outline and base
+                               layers of B1's final DEF, and no cell added,
+                               removed, moved or resized
+spare check                    the cells in use drive loads, every other
+                               spare is intact, version 4
+project checks                 views, scan shift, BIST, the four-state reset
+                               run with IDCODE 0x44D45001, figures, LEF,
+                               gating and power, as for B1
+=============================  ================================================
+

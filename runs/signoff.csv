@@ -75,6 +75,25 @@ invermere_me_1200_b1,setup_slack_ns,0.057389
 invermere_me_1200_b1,synth_cells,71137
 invermere_me_1200_b1,timed_endpoints,139390
 invermere_me_1200_b1,wire_length_um,1.09314e+06
+invermere_me_1200_b2,bench_busy_from_ns,14176.8
+invermere_me_1200_b2,bench_busy_to_ns,14335.9
+invermere_me_1200_b2,bench_jobs_per_us,0.8703
+invermere_me_1200_b2,bench_loop_cycles,14
+invermere_me_1200_b2,bench_mbist_cycles,2564
+invermere_me_1200_b2,bench_step_cycles,192
+invermere_me_1200_b2,cell_area_um2,12731.4
+invermere_me_1200_b2,core_area_um2,53504.2
+invermere_me_1200_b2,die_area_um2,55553.8
+invermere_me_1200_b2,excepted_endpoints,2186
+invermere_me_1200_b2,exceptions,17
+invermere_me_1200_b2,hold_slack_ns,0.007706
+invermere_me_1200_b2,max_delays_ns,0.833
+invermere_me_1200_b2,period_ns,0.833
+invermere_me_1200_b2,power_mw,116.969
+invermere_me_1200_b2,setup_slack_ns,0.057389
+invermere_me_1200_b2,synth_cells,70807
+invermere_me_1200_b2,timed_endpoints,139398
+invermere_me_1200_b2,wire_length_um,1.09365e+06
 invermere_me_b0,bench_busy_from_ns,15767.8
 invermere_me_b0,bench_busy_to_ns,15947.9
 invermere_me_b0,bench_jobs_per_us,0.7688
@@ -113,6 +132,25 @@ invermere_me_b1,setup_slack_ns,0.086656
 invermere_me_b1,synth_cells,69646
 invermere_me_b1,timed_endpoints,139372
 invermere_me_b1,wire_length_um,1.03731e+06
+invermere_me_b2,bench_busy_from_ns,15767.8
+invermere_me_b2,bench_busy_to_ns,15947.9
+invermere_me_b2,bench_jobs_per_us,0.7688
+invermere_me_b2,bench_loop_cycles,14
+invermere_me_b2,bench_mbist_cycles,2564
+invermere_me_b2,bench_step_cycles,192
+invermere_me_b2,cell_area_um2,12633.1
+invermere_me_b2,core_area_um2,53504.2
+invermere_me_b2,die_area_um2,55553.8
+invermere_me_b2,excepted_endpoints,2186
+invermere_me_b2,exceptions,17
+invermere_me_b2,hold_slack_ns,0.008132
+invermere_me_b2,max_delays_ns,0.943
+invermere_me_b2,period_ns,0.943
+invermere_me_b2,power_mw,103.378
+invermere_me_b2,setup_slack_ns,0.086656
+invermere_me_b2,synth_cells,69834
+invermere_me_b2,timed_endpoints,139380
+invermere_me_b2,wire_length_um,1.03774e+06
 invermere_me_eco,bench_busy_from_ns,15767.8
 invermere_me_eco,bench_busy_to_ns,15947.9
 invermere_me_eco,bench_jobs_per_us,0.7688
