@@ -440,6 +440,8 @@ release  commit                            views
                                            ``build/grade_1200_b0/views``
 1.5      4e0fc8c, signed off on the        ``build/b1/views``,
          working build                     ``build/grade_1200_b1/views``
+1.6      b95fea3                           ``build/b2/views``,
+                                           ``build/grade_1200_b2/views``
 =======  ================================  ====================================
 
 A release 1.2 checkout first rebuilds the release 1.1 database from the

@@ -230,7 +230,9 @@ rst_n          Engine, ports, window state (free), job slots, staged results,
                ring write waiting on the core is done once after reset ends,
                and a write already done is never repeated. A running BIST
                stops, and a request still held in MBIST_CTRL, after a
-               finished run too, starts a new run once the core is idle.
+               finished run too, starts a new run once the core is idle
+               and the TAP has taken the fall of its copy of done, for
+               which ``tck`` must run.
 rst_ring_n     Ring node cleared, with its frame in progress and every word
                that it holds dropped. Port registers are in reset after the
                third ``clk_ring`` edge and the node after the fourth, and on

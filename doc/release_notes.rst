@@ -8,7 +8,7 @@ database, the GDS and the hand-off views.
 =======  =======  ==================================  ==========================
 release  commit   change                              sign-off
 =======  =======  ==================================  ==========================
-1.6      f9e00dd  revision B2 of both grades: the     ``SIGNOFF PASS`` for both
+1.6      b95fea3  revision B2 of both grades: the     ``SIGNOFF PASS`` for both
                   BIST status handshake completed     revisions, run
                   in the metal layers alone           ``release_1_6``
 1.5      4e0fc8c  revision B1 of both grades: the     ``SIGNOFF PASS`` for both
@@ -38,8 +38,11 @@ hold ECO, the hand-off views and their check, the project's own checks, and
 ``signoff run signoff/invermere_me.toml --release -j 8``. Releases 1.1 and
 1.2 are rebuilt in the same way, and their release runs also had an empty
 ``HOME``. Release 1.5 was signed off on the working build and has no
-release run from a fresh clone (its run record). Only the ``SIGNOFF PASS``
-of the ``signoff`` command counts as signed off.
+release run from a fresh clone (its run record). Release 1.6's release run
+``release_1_6`` at b95fea3 took 92 minutes, and its record rows come from
+two ``--record`` runs of their own, because sign-off refuses ``--record``
+in a release run. Only the ``SIGNOFF PASS`` of the ``signoff`` command
+counts as signed off.
 
 Release 1.6
 -----------

@@ -28,6 +28,9 @@ run                      commit     what
                                     -j 6`` on that build
 ``grade_b2_record``      f9e00dd    ``signoff run signoff/invermere_me_1200_b2.toml
                                     --record -j 5`` on that build, beside ``b2_record``
+``release_1_6``          b95fea3    ``make signoff signoff_flags="--release -j 8"``
+                                    from a fresh clone with an empty build folder and
+                                    an empty ``HOME``
 =======================  =========  =====================================================
 
 Faults and tests
@@ -144,3 +147,83 @@ Step 3, the metal change (run ``b2_stage``)
    on the 1.06 GHz revision (``b2_subset``) passed all 20, among them
    crossings 14 of 14, frozen 5 of 5, equiv, rtl, slack 96 of 96,
    electrical, DRC and LVS.
+
+Step 4, the release build (run ``release_1_6_build``)
+   ``make signoff signoff_flags="--release --record -j 8"`` from a fresh
+   clone at f9e00dd, with an empty build folder and an empty ``HOME``,
+   rebuilt releases 1.1 to 1.5 and both B2 revisions in 25 minutes. Both
+   B1 DEFs equal their signed-off MD5s (65cb77cf, 68851752) and both B2
+   DEFs equal the working build's (ec31b08d, 6fe28f11). Every project check
+   of both B2 revisions passed: ``b2-bench``, both steps of the proof
+   (EQUIVALENT), the spare check with the 39 cells in use, the views and
+   their check, scan shift through 16 chains, BIST, the four-state reset
+   run reading 0x44D45001, the clock gate checks, the figures, power and the
+   final floorplan check. Sign-off then refused the run::
+
+     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+   Runs ``b2_record`` and ``grade_b2_record`` signed off both revisions on
+   that build with ``--record`` (``SIGNOFF PASS``, 30 passed each) and
+   wrote their rows of ``runs/signoff.csv``, committed in b95fea3.
+
+Step 5, the release run (run ``release_1_6``, commit b95fea3)
+   Commit b95fea3 adds the record rows and the documents to f9e00dd and
+   changes no build input. Its release run from a fresh clone, with an
+   empty build folder and an empty ``HOME``, took 92 minutes and ended
+   with exit 0. The final DEFs of releases 1.1 to 1.4 equal their
+   signed-off MD5s (``make release-defs``), and those of release 1.5
+   (65cb77cf, 68851752) equal its signed-off build's, checked by hand with
+   the two lines that ``signoff/release_defs.md5`` now holds for them. The
+   B2 DEFs equal the working build's (ec31b08d, 6fe28f11), every project
+   check of both revisions passed as in step 4, and both B2 abstracts
+   equal release 1.2's byte for byte::
+
+     SIGNOFF PASS invermere_me_1200_b2: 31 passed; not applicable: antenna, levels, faults
+     SIGNOFF PASS invermere_me_b2: 31 passed; not applicable: antenna, levels, faults
+     b2-lef: b2's abstract equals release 1.2's byte for byte
+     b2-lef: grade_1200_b2's abstract equals release 1.2's byte for byte
+
+   The record check compared 21 of 21 figures in each, and every figure
+   below is the same in the record runs and the release run.
+
+Figures
+-------
+
+Run ``release_1_6`` (equal in runs ``b2_record`` and ``grade_b2_record``)
+against B1's sign-off (runs ``b1_record`` and ``grade_b1_record``):
+
+=====================================  ==========================  ==========================
+figure                                 1.06 GHz                    1.2 GHz
+=====================================  ==========================  ==========================
+setup SS, func / shift                 +86.7 ps / +221.1 ps        +57.4 ps / +246.4 ps
+hold SS / FF, every mode               +22.7 ps / +8.1 ps          +18.4 ps / +7.7 ps
+largest loss against B1                1.7 ps (setup, func TT)     1.6 ps (hold, shift SS)
+nets rerouted (sign-off)               34                          34
+IR drop, VDD and VSS                   2.22%, 1.88%                1.76%, 1.48%
+busy power                             103.4 mW                    117.0 mW
+bench RTL simulation                   14.4 s                      16.7 s
+mutants caught                         27 of 30                    27 of 30
+=====================================  ==========================  ==========================
+
+The losses are within the stage's 2 ps tolerance. The grade's hold loss is
+on shift at SS, which the stage's own timer read as unchanged (18.8 ps),
+and its path was not traced. The third surviving mutant, new in B2, holds
+the SI pin of ``done_shown``'s flop at 1 while its SE stays on the tie-low
+net, which no test can observe (argued, not proved).
+
+Not checked
+-----------
+
+* A stopped ``tck`` was not simulated. The bench runs ``tck`` at 20 ns
+  throughout, so the claim that a read gives the whole result or zero with
+  ``tck`` stopped rests on the handshake's argument.
+* The four spare flops are off the scan chains and have no reset, and
+  their stuck-at faults and those of the gates feeding them are not tested
+  by scan.
+* ``done_shown`` settles after power-up only once the TAP is clocked in
+  Test-Logic-Reset. The bench does this after ``trst_n``; a power-up with
+  ``tck`` still and a BIST request is impossible, because the request needs
+  ``tck``.
+* The direct proof of B2's final netlist against its RTL was not run.
+* The ring's STATUS done and failed bits are still synchronized one by
+  one (argued from the RTL, not simulated).
