@@ -76,7 +76,7 @@ reason = "the ring's write is held from before the request rises until the ackno
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.cycles", "u_mbist.bist_pass", "u_mbist.fail"]
-reason = "the TAP captures BIST status only while its synchronized done is high, and the controller changes the status only while that copy, synchronized back into clk, reads low: done falls first, and a run, which clears and counts the status, starts only after the copy has fallen"
+reason = "the TAP captures BIST status only while its synchronized done is high, and a run, which clears and counts the status, starts only once that copy, synchronized back into clk, reads low. A low copy shows only that the TAP read low two clk edges earlier, so a clear of done within a round trip after its rise, followed by a start, can still let a capture take counting status under done; revision B2 closes this"
 
 [[crossing]]
 scheme = "reset"
