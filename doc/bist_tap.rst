@@ -93,16 +93,17 @@ and ``u_prm``.
 The running bit has its own synchronizer into ``tck`` and is always valid.
 The other fields are captured only while the TAP's synchronized copy of
 the controller's ``done_shown`` is high, and read as zero otherwise.
-``done_shown`` follows done, but is low while a new request waits to
-start, and it changes only after its last change has come back from the
-TAP through a synchronizer into ``clk``. A run, which clears the fields
-and counts, starts only once its fall has come back. From revision B2 on,
-a read therefore gives the whole result or zero, with ``tck`` at any speed
-or stopped. Revisions B0 and B1 can give done 1 with fields that are
-cleared or counting when ``rst_n`` falls close to the capture or to the
-end of a run (Invermere-ME specification, sections Release 1.5 and Release
-1.6). A completed run with no fault reads done 1, pass 1, fail 0 and a
-cycle count of 2,564 (0xA04), which is within the 4,000 cycles allowed.
+``done_shown`` follows done, but is low from the time a new request finds
+the core idle until its start (section Abandon), and it changes only after
+its last change has come back from the TAP through a synchronizer into
+``clk``. A run, which clears the fields and counts, starts only once its
+fall has come back. From revision B2 on, a read therefore gives the whole
+result or zero, with ``tck`` at any speed or stopped. Revisions B0 and B1
+can give done 1 with fields that are cleared or counting when ``rst_n``
+falls close to the capture or to the end of a run (Invermere-ME
+specification, sections Release 1.5 and Release 1.6). A completed run with
+no fault reads done 1, pass 1, fail 0 and a cycle count of 2,564 (0xA04),
+which is within the 4,000 cycles allowed.
 
 Running BIST
 ------------
@@ -209,13 +210,15 @@ be withdrawn first when a stopped run is not wanted.
 Results hold until the next start or ``rst_n``. A new run needs the
 request to be written 0 and then 1, or an ``rst_n`` with the request held,
 because a finished controller waits for the request to fall. While the
-request waits to start, MBIST_STATUS reads 0, and a request withdrawn in
-that time, by a write of 0 or a TAP reset, leaves the results as they
-were, which then read again, and no run. The run starts only once the
-TAP has taken ``done_shown``'s fall and it has come back into ``clk``,
-which takes three ``tck`` edges and two ``clk`` edges, so ``tck`` must keep
-running after the request, and after an ``rst_n`` that a request is held
-through.
+request waits for a busy core, MBIST_STATUS still reads the last results.
+From the time the request finds the core idle until the start, it reads 0,
+and if the core stops being idle before the start, the results read again
+until the request next finds it idle. A request withdrawn before the
+start, by a write of 0 or a TAP reset, leaves the results as they were,
+which then read, and no run. The run starts only once the TAP has taken
+``done_shown``'s fall and it has come back into ``clk``, which takes three
+``tck`` edges and two ``clk`` edges, so ``tck`` must keep running after
+the request, and after an ``rst_n`` that a request is held through.
 
 After BIST
 ----------

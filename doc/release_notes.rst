@@ -60,9 +60,11 @@ release 1.5:
   and returned its last change, and a run starts only once its fall has
   come back.
 * A TAP reset within the wait between a request and its start left no run
-  and no results, because a request seen while idle cleared done. Done
-  now clears only at the start, and while a request waits MBIST_STATUS
-  reads 0 and the results come back if the request is withdrawn.
+  and no results, because a request seen while idle cleared done. Done now
+  clears only at the start. From the time a request finds the core idle
+  until its start MBIST_STATUS reads 0 (while it waits for a busy core the
+  last results still read), and the results come back if the request is
+  withdrawn.
 
 The IDCODE is 0x44D45001 (version 4). No cell is added, removed, moved or
 resized, and the abstract is release 1.2's. The revision's RTL is B1's

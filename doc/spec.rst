@@ -1891,9 +1891,11 @@ flop alone feeds each synchronizer. The two form a four-phase handshake:
 
 The fields change only from the start until done rises, and only while the
 TAP's copy is low, so a read gives the whole result or zero with ``tck``
-at any speed or stopped. A request waiting to start hides the results, and
-if it is withdrawn before the start (MBIST_CTRL written 0, or a TAP
-reset), ``done_shown`` rises again and the last results read as before,
+at any speed or stopped. A request that has found the core idle hides the
+results until its start; while it waits for a busy core, or once the core
+stops being idle before the start, the last results read. A request
+withdrawn before the start (MBIST_CTRL written 0, or a TAP reset) leaves
+the last results, which read as before once ``done_shown`` is high again,
 with the ring's BIST done bit set throughout. After ``rst_n``,
 MBIST_STATUS reads 0 once ``done_shown`` has fallen and the TAP's copy has
 followed. When done rose less than a round trip through the two
